@@ -1,0 +1,287 @@
+Songkhla-GBE interface
+======================
+
+Songkhla-GBE takes rows on its west edge, gives every distinct key of a
+query an 11-bit group code, accumulates the row's two measures into that
+group, and at the end of the query emits one result word per group on its
+east edge. Rows that cannot be given a code leave as spill words. This
+document gives everything that is seen at the top's ports and registers.
+The base revision is described. The final revision's additions are marked.
+
+Ports
+-----
+
+All ports of the `clk` domain are sampled and launched on the rising edge of
+`clk`. Every input must be driven from a register or a short path outside
+the block, within the budgets below.
+
+======================  =====  =====  =====  =========  ============================
+Port                    Dir    Width  Edge   Clock      Budget outside the block
+======================  =====  =====  =====  =========  ============================
+clk                     in     1      west
+rst_n                   in     1      west              asynchronous, active low
+row_valid               in     1      west   clk        560 ps
+row_data                in     192    west   clk        560 ps
+row_ready               out    1      west   clk        560 ps
+out_valid               out    1      east   clk        680 ps
+out_data                out    256    east   clk        680 ps
+out_ready               in     1      east   clk        680 ps
+csr_clk                 in     1      north
+csr_rst_n               in     1      north             asynchronous, active low
+csr_req                 in     1      north  csr_clk    8 ns
+csr_write               in     1      north  csr_clk    8 ns
+csr_addr                in     16     north  csr_clk    8 ns
+csr_wdata               in     32     north  csr_clk    8 ns
+csr_ack                 out    1      north  csr_clk    8 ns
+csr_rdata               out    32     north  csr_clk    8 ns
+pass_in_valid           in     1      south  clk        500 ps
+pass_in_data            in     528    south  clk        500 ps
+pass_credit_out         out    1      south  clk        560 ps
+pass_out_valid          out    1      north  clk        560 ps
+pass_out_data           out    528    north  clk        560 ps
+pass_credit_in          in     1      north  clk        500 ps
+scan_en                 in     1      south  tester     half the shift period
+test_mode               in     1      south  tester     held at 0 in functional use
+scan_in                 in     60     south  tester     half the shift period
+scan_out                out    60     south  tester     half the shift period
+======================  =====  =====  =====  =========  ============================
+
+Rows
+----
+
+A row is transferred on every rising edge of `clk` at which `row_valid` and
+`row_ready` are both high. `row_ready` is a register output and does not
+depend on `row_valid` in the same cycle.
+
+=========  ========================================
+Row bits   Field
+=========  ========================================
+63:0       key, byte 0 in bits 7:0
+67:64      key length in bytes
+131:68     measure A, signed
+163:132    measure B, signed
+164        last row of the query
+191:165    reserved, ignored
+=========  ========================================
+
+Key bytes at and above the length are ignored and read as zero. A key of
+length 0 is legal and is a group of its own. Keys of different length are
+different groups, even where their bytes agree. A length above 8 spills the
+row with reason 1, and its key is kept whole.
+
+Output words
+------------
+
+A word is transferred on every rising edge at which `out_valid` and
+`out_ready` are both high. `out_data` holds its value while `out_valid` is
+high and `out_ready` is low. Bits not listed are zero. The kind is in bits
+1:0 of every word and is never 0.
+
+Result, kind 1:
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+65:2       key, bytes at and above the length zero
+69:66      key length
+80:70      group code, ``{bank[1:0], bucket[7:0], way}``
+112:81     count of rows, saturating at 2^32-1
+176:113    sum of measure A, modulo 2^64
+208:177    maximum of measure B, signed
+=========  ==================================================
+
+Spill, kind 2:
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+65:2       key, bytes at and above the length zero
+69:66      key length as received
+133:70     measure A
+165:134    measure B
+167:166    reason: 0 bucket full, 1 length above 8
+170:168    trie level of the full bucket, 1 to 4, or 0 for reason 1
+=========  ==================================================
+
+End of query, kind 3:
+
+=========  ==================================================
+Bits       Field
+=========  ==================================================
+33:2       rows of the query
+65:34      spilled rows of the query
+97:66      groups of the query (result words)
+=========  ==================================================
+
+Every spill of a query leaves before the first result of that query, and
+every result leaves before its end-of-query word. The order of results
+among themselves, and of spills among themselves, is free. Rows of a query
+are the rows accepted from the first row after the previous end of query up
+to and including the row whose last bit is set.
+
+Group codes
+-----------
+
+The code of a key is fully determined by the keys of the query in the order
+in which they were accepted. The reference model in ``model/`` computes it.
+
+The bank number is ``bank_hash(key, length)`` from ``rtl/gbe_pkg.sv``: the
+four 16-bit chunks of the masked key are XORed, the two bytes of the result
+are XORed, the four bit pairs of that byte are XORed, and both bit pairs of
+the length are XORed in.
+
+Each bank holds four trie levels of 256 buckets with two ways. Level *i*
+takes key chunk *i* (chunk 1 is bits 15:0). The parent at level 1 is the
+length, and at level *i* > 1 the node ``{bucket, way}`` found at level *i-1*.
+The bucket is ``level_hash(i, parent, chunk)``. A way matches when it is
+valid and holds the parent and the chunk. On no match, the row takes the
+lowest free way, and at every deeper level it takes the lowest free way of
+its bucket without a compare. A row that finds both ways taken and none
+matching is spilled with reason 0 at that level. Entries that the row wrote
+at shallower levels stay for the rest of the query. The node found or
+written at level 4, below the bank number, is the group code.
+
+Accumulation
+------------
+
+A group's count starts at 0, its sum at 0 and its maximum at -2^31, and each
+row adds 1 to the count (saturating at 2^32-1), adds measure A to the sum
+modulo 2^64 and keeps the larger of measure B and the maximum (signed).
+
+Query sequence
+--------------
+
+#. After `rst_n` is released, the engine clears its memories for 256
+   cycles plus a short start-up, then raises `row_ready` if CTRL.enable is
+   set.
+#. Rows are accepted until one carries the last bit. `row_ready` then stays
+   low until the query has ended.
+#. Spills leave during the query. Once every row of the query has been
+   processed, the results leave, then the end-of-query word.
+#. The engine clears its tries for 256 cycles and raises `row_ready` again
+   for the next query.
+
+A query may be empty of rows only in the sense that its last row is its only
+row. A row with the last bit set is counted and processed like any other.
+
+Throughput is one row per cycle while fewer than 1 row in 64 carries a new
+key and the hot set of groups is at most 16 (``COMBINE_DEPTH``), with
+`out_ready` high.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on `csr_clk`:
+
+#. The host raises `csr_req` with `csr_write`, `csr_addr` and, for a write,
+   `csr_wdata`, and holds them until it sees `csr_ack`.
+#. The engine performs the access once and raises `csr_ack` with
+   `csr_rdata` valid for a read (zero for a write).
+#. The host drops `csr_req`.
+#. The engine drops `csr_ack`. The host may raise `csr_req` again in the
+   cycle after it sees `csr_ack` low.
+
+An access to an unmapped address is acknowledged, writes nothing and reads
+zero. Every register is 32 bits wide and word aligned.
+
+=======  ===========  ======  ========  =========================================
+Address  Name         Access  Reset     Content
+=======  ===========  ======  ========  =========================================
+0x0000   CTRL         RW      0         bit 0 enable; other bits read 0
+0x0004   STATUS       RO      0         bits 2:0 phase, bit 8 busy
+0x0008   ROWS         RO, WC  0         rows accepted
+0x000C   SPILLS       RO, WC  0         spill words sent
+0x0010   GROUPS       RO, WC  0         result words sent
+0x0014   QUERIES      RO, WC  0         end-of-query words sent
+0x0018   CONFIG       RO      0x0010    bits 7:0 combining depth, bits 15:8 revision
+=======  ===========  ======  ========  =========================================
+
+WC means that a write of any value clears the counter. Counters wrap at
+2^32. ROWS counts at the west edge when a row is transferred. SPILLS,
+GROUPS and QUERIES count at the east edge when a word of that kind is
+transferred.
+
+The phases in STATUS are 0 init (memory clear after reset), 1 run
+(accepting rows), 2 wait (last row taken, rows in flight), 3 flush, 4 drain
+and 5 clear. Busy is set in every phase but run, and in run while any row
+is in flight.
+
+CTRL.enable gates `row_ready` in the run phase. Clearing it stops the
+acceptance of rows, and the query stays open until enable is set again.
+
+Accesses that meet a query event
+--------------------------------
+
+A register access takes effect in one `clk` cycle, the access cycle. Its
+outcome against events of the same cycle is fixed:
+
+* A counter cleared in the cycle in which it counts an event reads 1
+  afterwards, so no event is lost.
+* A read of a counter returns the value before the access cycle's events.
+* A read of STATUS returns the phase and busy bit before the access cycle.
+* A write of CTRL.enable affects `row_ready` from the cycle after the access
+  cycle. A row transferred in the access cycle is processed.
+
+Because the access cycle follows the host's request by a variable number of
+`clk` cycles (two synchronizer stages), the host cannot choose it relative to
+row traffic. Only the outcomes above are defined.
+
+Resets
+------
+
+`rst_n` resets the `clk` domain, and `csr_rst_n` resets the register port
+front end in the `csr_clk` domain. Both are asserted asynchronously at the
+pins and are synchronized in both directions, so the logic enters and leaves
+reset on its own clock edges.
+
+=============  ====================================  ===========================
+Reset          Minimum length                        Both clocks
+=============  ====================================  ===========================
+`rst_n`        100 ns (5 `csr_clk` periods)          running
+`csr_rst_n`    80 ns (4 `csr_clk` periods)           running
+=============  ====================================  ===========================
+
+`rst_n` alone:
+
+* `row_ready` falls within 3 `clk` cycles after `rst_n` falls, from a
+  register, one cycle before the logic behind it enters reset. A row
+  transferred before `row_ready` falls is lost with the reset.
+* Rows, results, counters, CTRL and the query state are cleared. Output
+  words not yet transferred are lost, and `out_valid` falls within 4 cycles.
+* The pass stages have no reset and keep passing the filter engine's stream
+  and credits.
+* An access on the register port that has not been acknowledged when the
+  core enters reset waits. `csr_ack` stays low while the core is in reset
+  and until its release has been seen by the `csr_clk` domain. The waiting
+  access is then performed once and acknowledged.
+
+`csr_rst_n` alone:
+
+* `csr_ack` falls within 3 `csr_clk` cycles, from a register, one cycle
+  before the front end enters reset.
+* An access that the core has not yet performed is dropped. An access that
+  the core has performed stays performed, and its acknowledge is lost.
+* The core keeps processing rows.
+
+After either reset ends, an access may start in the first `csr_clk` cycle.
+It is performed once, when both domains are out of reset.
+
+Pass stream
+-----------
+
+The filter engine's stream enters at `pass_in_valid` and `pass_in_data`,
+and leaves after exactly two `clk` register stages at `pass_out_valid` and
+`pass_out_data`. `pass_credit_in` leaves after exactly two `clk` register
+stages at `pass_credit_out`. The data leaving with `pass_out_valid` low is
+not defined. Neither reset affects these stages.
+
+Scan
+----
+
+`scan_en` high shifts every chain by one bit on each rising edge of its
+clock. `test_mode` high makes both resets act directly from their pins,
+without the synchronizers, for capture. Chain *k* runs from `scan_in[k]` to
+`scan_out[k]`. Chains 0 to 10 are the top's `clk` registers, chain 11 the
+top's `csr_clk` registers, chains 12 to 43 the banks (eight each, bank 0
+first) and chains 44 to 59 the aggregator. Each chain holds at most 600
+registers. The chain order is written by the layout flow.
