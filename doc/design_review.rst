@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each row is a fault that was shown with a concrete case, the fix
+now in the plan, and the test or run that covers it. Test names are the runs
+of the top-level testbench, the protocol models (``make model``) and the
+layout runs. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A new group allocates entry e while the next row still matches e's old code and adds into the new group's partial. Rows a, x, a allocate a twice.
+     - high
+     - Stage 1 writes code, valid bit and age in the allocation cycle. Stage 2 hands the victim to the eviction queue, and stage 3 forwards by entry index.
+     - Combining buffer model (victim needed next, a-x-a). Runs back_to_back and rotating.
+   * - R2
+     - A ready registered on both sides of a level boundary loses words, or a lossless two-entry link halves throughput.
+     - high
+     - Credits or grants at every level boundary, receivers sized for the round trip, and the merge pulls from the bank output FIFOs.
+     - Runs single_hot (row rate) and backpressure.
+   * - R3
+     - Flushing 16 entries takes longer than the first drain read, which clears a word that a late write then fills.
+     - high
+     - The flush is a request whose done means buffer and queue empty and last write landed. The drain starts only on done, and drain reads wait on codes in flight.
+     - Combining buffer model (drain during evictions). Runs queries and backpressure.
+   * - R4
+     - Toggle registers reset to 0 repeat or invent an access after a reset of one domain.
+     - high
+     - Replaced by the fix of S1.
+     - Run csr_resets.
+   * - R5
+     - A key cache fill from query N lands after the flush and serves a stale code in query N+1.
+     - high
+     - Final revision: flush when ``row_ready`` rises after the clear sweep, fill only from update returns, and tag entries and fills with the query parity.
+     - Final revision, not built yet: back-to-back queries with a stalled bank.
+   * - R6
+     - Without via stacks in the pass band, the bank's M6 straps under it are fed from its edges, and neither level counts that drop.
+     - high
+     - A band of about 60 um over bank logic keeps the regular via-stack pitch. Partition IR runs are fed only at the top's stack positions.
+     - Partition and top IR runs, not run yet.
+   * - R7
+     - A rotating hot set of 17 misses on every row, and the way bit as SRAM select crowds hot groups into four SRAMs.
+     - medium
+     - The SRAM is chosen by ``bucket[2:0]``, and the eviction queue holds ``COMBINE_DEPTH`` + 1 entries.
+     - Run rotating.
+   * - R8
+     - Throughput was measured at 1 new key in 80 rows with no stated bar.
+     - medium
+     - Runs at 1 new key in 65 rows with random and rotating hot sets and one hot group, each with ``row_rate_pct`` of at least 99.
+     - Runs workload, rotating and single_hot.
+   * - R9
+     - A count that wraps to 0 makes a full accumulator look empty and loses the max.
+     - medium
+     - No empty marker. The max starts at -2^31 and the count saturates.
+     - Run back_to_back with all-negative B. A formal property on the update unit is planned, not written yet.
+   * - R10
+     - A spilled row was said to leave unchanged, although the ingress masks it.
+     - medium
+     - The spill word is the row as held: masked key, length, measures, reason and level, without the last and reserved bits.
+     - Run spills.
+   * - R11
+     - ``row_ready`` is still high at the edge that applies the reset.
+     - medium
+     - Replaced by the fix of S4.
+     - Run resets.
+   * - R12
+     - Bumps as single points read 2.2% to 3.2% in the top alone, and SRAM power was counted twice.
+     - medium
+     - Bumps are modelled as pad areas at a stated pitch, ``power.macro_mw`` is the difference from the Liberty figure, and the 1.0% and 2.0% split is checked on the first top IR run.
+     - Top IR run, not run yet.
+   * - R13
+     - The final top was taken to be held to 10,000 cells.
+     - none
+     - No change, because the locked size of the top is 20,000 cells.
+     - Size check of the final revision.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Toggles that load each other's synchronized value during a reset circulate a single 1, and every change is another core access. At power-up the loop keeps random contents.
+     - high
+     - Each domain clears its own toggle while either domain is in reset, with a synchronized in-reset flag each way. The front end starts an access only with both flags clear and its toggles equal.
+     - Run csr_resets (odd and even access counts, each handshake phase).
+   * - S2
+     - The grant-to-credit loop across the merge is eight cycles, not four, so four words give 50%. The final revision's fifth source lengthens it after the aggregator is frozen.
+     - high
+     - The aggregator input FIFO holds 12 words, enough for the final revision's loop with a third merge level.
+     - Run single_hot (row rate).
+   * - S3
+     - A write during a core reset, or in the first cycles after it, is acknowledged and dropped.
+     - high
+     - ``csr_ack`` stays low while the core is in reset and until its release is seen on ``csr_clk``. The waiting access is then performed once.
+     - Runs resets and csr_resets (access in the first cycle after each reset).
+   * - S4
+     - ``row_ready`` falls asynchronously with ``rst_n``, less than the neighbour's 560 ps before an edge.
+     - medium
+     - Reset assertion is synchronized, and ``row_ready`` and ``csr_ack`` fall from registers one cycle before the logic behind them enters reset.
+     - Run resets.
+   * - S5
+     - The plan puts the top's via stacks both inside the pass band and clear of it, so the bank can be signed off on feeds that do not exist.
+     - high
+     - Via stacks stay at regular pitch inside the band, with the pass wires routed between them. One list of stack positions feeds the top's grid and the banks' IR runs.
+     - Top and partition IR runs, not run yet.
