@@ -1,0 +1,134 @@
+// Core registers
+
+module top_csr_core
+  import gbe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flag_set_n,
+  input  logic        request_toggle,
+  input  logic        held_write,
+  input  logic [15:0] held_addr,
+  input  logic [31:0] held_wdata,
+  input  logic        front_in_reset,
+  output logic        acknowledge_toggle,
+  output logic        core_in_reset,
+  output logic [31:0] read_data,
+  input  logic [2:0]  phase,
+  input  logic        busy,
+  input  logic        row_event,
+  input  logic        spill_event,
+  input  logic        result_event,
+  input  logic        end_event,
+  output logic        enable_next
+);
+
+  logic        request_sync;
+  logic        front_reset_seen;
+  logic        access;
+  logic        write_access;
+  logic        enable;
+  logic [31:0] rows;
+  logic [31:0] spills;
+  logic [31:0] groups;
+  logic [31:0] queries;
+  logic [31:0] read_value;
+
+  // Synchronize the front end toggle and reset flag
+  sync_cell u_request_sync (
+    .clk (clk),
+    .d   (request_toggle),
+    .q   (request_sync)
+  );
+
+  sync_cell u_front_reset_sync (
+    .clk (clk),
+    .d   (front_in_reset),
+    .q   (front_reset_seen)
+  );
+
+  // Raise the reset flag from the synchronizer output, a cycle before the
+  // acknowledge toggle clears, so that the front end never sees the cleared
+  // toggle ahead of the flag.
+  always_ff @(posedge clk) begin
+    core_in_reset <= !flag_set_n;
+  end
+
+  // Detect the access cycle
+  assign access = !front_reset_seen && (request_sync != acknowledge_toggle);
+  assign write_access = access && held_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || front_reset_seen) begin
+      acknowledge_toggle <= 1'b0;
+    end else if (access) begin
+      acknowledge_toggle <= !acknowledge_toggle;
+    end
+  end
+
+  // Control register
+  assign enable_next = (write_access && held_addr == REG_CTRL) ? held_wdata[0] : enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= enable_next;
+    end
+  end
+
+  // Event counters, write to clear
+  top_csr_counter u_rows (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_access && held_addr == REG_ROWS),
+    .event_pulse (row_event),
+    .value (rows)
+  );
+
+  top_csr_counter u_spills (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_access && held_addr == REG_SPILLS),
+    .event_pulse (spill_event),
+    .value (spills)
+  );
+
+  top_csr_counter u_groups (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_access && held_addr == REG_GROUPS),
+    .event_pulse (result_event),
+    .value (groups)
+  );
+
+  top_csr_counter u_queries (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_access && held_addr == REG_QUERIES),
+    .event_pulse (end_event),
+    .value (queries)
+  );
+
+  // Select the read value
+  always_comb begin
+    case (held_addr)
+      REG_CTRL: read_value = {31'd0, enable};
+      REG_STATUS: read_value = {23'd0, busy, 5'd0, phase};
+      REG_ROWS: read_value = rows;
+      REG_SPILLS: read_value = spills;
+      REG_GROUPS: read_value = groups;
+      REG_QUERIES: read_value = queries;
+      REG_CONFIG: read_value = {16'd0, REVISION, 8'(COMBINE_DEPTH)};
+      default: read_value = '0;
+    endcase
+  end
+
+  // Hold the answer for the front end
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= held_write ? '0 : read_value;
+    end
+  end
+
+endmodule
