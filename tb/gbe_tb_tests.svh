@@ -1,0 +1,838 @@
+// Test sequences
+
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real CSR_RESET_NS = 80.0;
+
+  gbe_model planner;
+
+  // Random key, masked to its length
+  function automatic logic [KEY_W-1:0] random_key(input logic [LEN_W-1:0] length);
+    return mask_key({$urandom, $urandom}, length);
+  endfunction
+
+  // Row with random measures
+  function automatic logic [ROW_W-1:0] random_row(input logic [KEY_W-1:0] key, input logic [LEN_W-1:0] length,
+                                                  input bit last);
+    return make_row(key, length, {$urandom, $urandom}, $urandom, last);
+  endfunction
+
+  // Queue a row and track it in the planner
+  function automatic void send_row(input logic [ROW_W-1:0] row);
+    row_queue.push_back(row);
+    if (planner != null) begin
+      void'(planner.add_row(row));
+    end
+  endfunction
+
+  // Report the row rate of the measured window
+  task automatic report_row_rate();
+    real rate;
+    rate = 100.0 * real'(rate_rows) / real'(rate_last - rate_first + 1);
+    $display("Measured %0d rows in %0d cycles", rate_rows, rate_last - rate_first + 1);
+    $display("FIGURE row_rate_pct %0.2f", rate);
+    if (rate < 99.0) begin
+      fail($sformatf("row rate %0.2f%% is below 99%%", rate));
+    end
+  endtask
+
+  // Send a hot set with one new key in every 65 rows, picked at random (mode 0), in turn (1) or alone (2)
+  task automatic run_hot_query(input int mode, input int hot_count, input int blocks);
+    logic [KEY_W-1:0] hot_key [$];
+    logic [LEN_W-1:0] hot_length [$];
+    logic [LEN_W-1:0] length;
+    int next_hot;
+    int new_position;
+    int total;
+    int sent;
+
+    for (int i = 0; i < hot_count; i++) begin
+      length = LEN_W'($urandom_range(8, 2));
+      hot_length.push_back(length);
+      hot_key.push_back(random_key(length));
+    end
+
+    total = blocks * 65;
+    sent = 0;
+    next_hot = 0;
+    for (int block = 0; block < blocks; block++) begin
+      new_position = $urandom_range(64);
+      for (int position = 0; position < 65; position++) begin
+        sent++;
+        if (position == new_position) begin
+          length = LEN_W'($urandom_range(8, 1));
+          send_row(random_row(random_key(length), length, sent == total));
+        end else begin
+          int pick;
+          pick = (mode == 1) ? next_hot : int'($urandom_range(hot_count - 1));
+          next_hot = (next_hot + 1) % hot_count;
+          send_row(random_row(hot_key[pick], hot_length[pick], sent == total));
+        end
+      end
+    end
+  endtask
+
+  // Sustained workload
+  task automatic test_workload(input bit rotating);
+    int blocks;
+    blocks = rotating ? 40 : 64;
+    $display("Sending %0d rows, hot set of %0d in %s order", blocks * 65, COMBINE_DEPTH,
+             rotating ? "rotating" : "random");
+    out_low_pct = 0;
+    rate_rows = 0;
+    rate_on = 1;
+    run_hot_query(rotating ? 1 : 0, COMBINE_DEPTH, blocks);
+    wait_rows_sent(blocks * 200);
+    rate_on = 0;
+    wait_queries(1, 20000);
+    report_row_rate();
+  endtask
+
+  // One hot group
+  task automatic test_single_hot();
+    $display("Sending 2600 rows of one hot group");
+    rate_rows = 0;
+    rate_on = 1;
+    run_hot_query(2, 1, 40);
+    wait_rows_sent(10000);
+    rate_on = 0;
+    wait_queries(1, 20000);
+    report_row_rate();
+  endtask
+
+  // Back-to-back updates, a-x-a, victims needed next, negative and wrapping measures
+  task automatic test_back_to_back();
+    logic [KEY_W-1:0] group_key;
+    logic [KEY_W-1:0] keys [$];
+    logic [KEY_W-1:0] fresh_a;
+    logic [KEY_W-1:0] fresh_x;
+
+    // Same group on consecutive cycles with wrapping sums and negative maxima
+    $display("Query 1: one group back to back, a-x-a, rotation over %0d groups", COMBINE_DEPTH + 1);
+    group_key = random_key(8);
+    for (int i = 0; i < 300; i++) begin
+      send_row(make_row(group_key, 8, {1'b1, 31'($urandom), $urandom}, {1'b1, 31'($urandom)}, 0));
+    end
+    send_row(make_row(group_key, 8, 64'hFFFF_FFFF_FFFF_FFFF, 32'h8000_0000, 0));
+
+    // A group allocated twice in three rows
+    for (int i = 0; i < 24; i++) begin
+      fresh_a = random_key(6);
+      fresh_x = random_key(6);
+      send_row(random_row(fresh_a, 6, 0));
+      send_row(random_row((i % 2 == 0) ? fresh_x : group_key, (i % 2 == 0) ? 4'd6 : 4'd8, 0));
+      send_row(random_row(fresh_a, 6, 0));
+      send_row(random_row(group_key, 8, 0));
+    end
+
+    // Each row needs the victim of the row before
+    for (int i = 0; i <= COMBINE_DEPTH; i++) begin
+      keys.push_back(random_key(7));
+    end
+    for (int round = 0; round < 20; round++) begin
+      foreach (keys[i]) begin
+        send_row(make_row(keys[i], 7, {$urandom, $urandom}, {1'b1, 31'($urandom)}, 0));
+      end
+    end
+    send_row(random_row(keys[0], 7, 1));
+    wait_rows_sent(20000);
+    wait_queries(1, 20000);
+
+    // Groups whose B never rises above -2^31, and sums that wrap
+    $display("Query 2: all-negative B and wrapping sums");
+    keys.delete();
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back(random_key(5));
+    end
+    for (int i = 0; i < 400; i++) begin
+      int pick;
+      pick = $urandom_range(7);
+      send_row(make_row(keys[pick], 5, 64'h7FFF_FFFF_FFFF_FF00 + 64'($urandom_range(255)),
+                        (pick < 2) ? 32'h8000_0000 : {1'b1, 31'($urandom)}, i == 399));
+    end
+    wait_rows_sent(20000);
+    wait_queries(2, 20000);
+  endtask
+
+  // Find a key whose chunk at a level lands in a bucket of a bank
+  function automatic bit aim_key(input logic [KEY_W-1:0] base, input int level, input logic [NODE_W-1:0] parent,
+                                 input logic [BUCKET_W-1:0] bucket, input logic [BANK_W-1:0] bank,
+                                 output logic [KEY_W-1:0] key);
+    logic [7:0] high;
+    logic [7:0] low;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      key = base;
+      for (int deeper = level; deeper < LEVELS; deeper++) begin
+        key[deeper*CHUNK_W +: CHUNK_W] = CHUNK_W'($urandom);
+      end
+      high = 8'($urandom);
+      low = bucket ^ level_hash(level, parent, {high, 8'h00});
+      key[(level-1)*CHUNK_W +: CHUNK_W] = {high, low};
+      if (key[(level-1)*CHUNK_W +: CHUNK_W] != base[(level-1)*CHUNK_W +: CHUNK_W] &&
+          bank_hash(key, 8) == bank) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Fill the bucket that a fresh key reaches at a level, then overflow it
+  task automatic overflow_level(input int level);
+    logic [KEY_W-1:0] first;
+    logic [KEY_W-1:0] second;
+    logic [KEY_W-1:0] third;
+    logic [NODE_W-1:0] parent;
+    outcome_t outcome;
+    bit found;
+
+    first = random_key(8);
+    outcome = planner.walk(first, 8, 0);
+    parent = (level == 1) ? NODE_W'(8) : {outcome.path_bucket[level-2], outcome.path_way[level-2]};
+    found = aim_key(first, level, parent, outcome.path_bucket[level-1], outcome.bank, second);
+    third = second;
+    for (int attempt = 0; attempt < 20 && third[(level-1)*CHUNK_W +: CHUNK_W] == second[(level-1)*CHUNK_W +: CHUNK_W];
+         attempt++) begin
+      found &= aim_key(first, level, parent, outcome.path_bucket[level-1], outcome.bank, third);
+    end
+    if (!found || second[(level-1)*CHUNK_W +: CHUNK_W] == third[(level-1)*CHUNK_W +: CHUNK_W]) begin
+      fail($sformatf("no keys found to fill a level %0d bucket", level));
+      return;
+    end
+
+    // Two new keys in one bucket back to back, then the one that spills
+    send_row(random_row(first, 8, 0));
+    send_row(random_row(second, 8, 0));
+    send_row(random_row(third, 8, 0));
+    outcome = planner.walk(third, 8, 0);
+    if (!outcome.spill || outcome.level != 3'(level)) begin
+      fail($sformatf("stimulus for level %0d does not spill there", level));
+    end
+    send_row(random_row(third, 8, 0));
+    send_row(random_row(first, 8, 0));
+    send_row(random_row(second, 8, 0));
+    send_row(random_row(third, 8, 0));
+  endtask
+
+  // Spill at level 2 after writing a new entry at level 1
+  task automatic spill_below_new_entry();
+    logic [KEY_W-1:0] filler;
+    logic [KEY_W-1:0] partner;
+    logic [KEY_W-1:0] base;
+    logic [KEY_W-1:0] stray;
+    logic [KEY_W-1:0] sibling;
+    logic [BUCKET_W-1:0] first_bucket;
+    outcome_t outcome;
+    outcome_t probe;
+    bit found;
+
+    // Fill one level 2 bucket
+    filler = random_key(8);
+    outcome = planner.walk(filler, 8, 0);
+    found = aim_key(filler, 2, {outcome.path_bucket[0], outcome.path_way[0]}, outcome.path_bucket[1],
+                    outcome.bank, partner);
+    send_row(random_row(filler, 8, 0));
+    send_row(random_row(partner, 8, 0));
+
+    // Aim a key with a new level 1 chunk at the full bucket
+    found = 0;
+    for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+      base = random_key(8);
+      first_bucket = level_hash(1, NODE_W'(8), base[15:0]);
+      if (aim_key(base, 2, {first_bucket, 1'b0}, outcome.path_bucket[1], outcome.bank, stray)) begin
+        stray[15:0] = base[15:0];
+        probe = planner.walk(stray, 8, 0);
+        found = probe.spill && probe.level == 3'd2;
+      end
+    end
+    if (!found) begin
+      fail("no key found that spills at level 2 below a new level 1 entry");
+      return;
+    end
+    send_row(random_row(stray, 8, 0));
+    send_row(random_row(stray, 8, 0));
+
+    // Reuse the level 1 entry that the spilled row left
+    sibling = stray;
+    sibling[63:16] = {$urandom, 16'($urandom)};
+    probe = planner.walk(sibling, 8, 0);
+    send_row(random_row(sibling, 8, 0));
+    send_row(random_row(stray, 8, 0));
+    send_row(random_row(sibling, 8, 0));
+  endtask
+
+  // Bucket overflow, masking and lengths above 8
+  task automatic test_spills();
+    logic [KEY_W-1:0] key;
+    logic [LEN_W-1:0] length;
+
+    planner = new();
+    $display("Query 1: overflow at every level");
+    for (int level = 1; level <= LEVELS; level++) begin
+      overflow_level(level);
+    end
+    spill_below_new_entry();
+
+    // Bytes above the length and reserved bits are ignored
+    $display("Masked keys, length 0 and lengths above 8");
+    key = {$urandom, $urandom};
+    for (int i = 0; i < 40; i++) begin
+      length = LEN_W'(i % 9);
+      send_row(make_row({$urandom, $urandom} & ~mask_key('1, length) | mask_key(key, length), length,
+                        {$urandom, $urandom}, $urandom, 0, 27'($urandom)));
+    end
+    for (int i = 0; i < 24; i++) begin
+      length = LEN_W'($urandom_range(15, 9));
+      send_row(make_row({$urandom, $urandom}, length, {$urandom, $urandom}, $urandom, 0, 27'($urandom)));
+    end
+    send_row(make_row({$urandom, $urandom}, 4'd12, {$urandom, $urandom}, $urandom, 1, 27'($urandom)));
+    wait_rows_sent(20000);
+    for (int level = 0; level <= LEVELS; level++) begin
+      $display("Expecting %0d spills at level %0d", queries[0].level_spills[level], level);
+      if (queries[0].level_spills[level] == 0) begin
+        fail($sformatf("no spill at level %0d in the stimulus", level));
+      end
+    end
+    wait_queries(1, 20000);
+
+    // Same keys again in a fresh trie
+    $display("Query 2: overflow again after the clear");
+    planner = new();
+    for (int level = LEVELS; level >= 1; level--) begin
+      overflow_level(level);
+    end
+    send_row(random_row(random_key(3), 3, 1));
+    wait_rows_sent(20000);
+    wait_queries(2, 20000);
+    planner = null;
+  endtask
+
+  // Over a thousand groups, drained, then a fresh query
+  task automatic test_drain_full();
+    logic [KEY_W-1:0] keys [$];
+    logic [LEN_W-1:0] lengths [$];
+    logic [KEY_W-1:0] key;
+    logic [KEY_W-1:0] prefix [4];
+    bit used [logic [KEY_W-1:0]];
+    outcome_t outcome;
+    int coded;
+
+
+    // Vary chunk 3 under four prefixes. Keys that differ in one chunk
+    // reach only half of the level 3 buckets of a bank, and the prefixes
+    // pick one half or the other, so draw again until enough keys get a
+    // code. With chunk 4 fixed, the level 4 bucket follows from the parent
+    // and never overflows.
+    coded = 0;
+    $display("Query 1: dictionary of 1600 keys");
+    for (int attempt = 0; attempt < 8 && coded < 1100; attempt++) begin
+      planner = new();
+      keys.delete();
+      lengths.delete();
+      used.delete();
+      coded = 0;
+      for (int i = 0; i < 4; i++) begin
+        prefix[i] = random_key(8);
+        prefix[i][63:48] = prefix[0][63:48];
+      end
+      while (keys.size() < 1600) begin
+        key = prefix[keys.size() % 4];
+        key[47:32] = 16'($urandom);
+        if (!used.exists(key)) begin
+          used[key] = 1;
+          keys.push_back(key);
+          lengths.push_back(4'd8);
+          outcome = planner.walk(key, 8, 1);
+          coded += outcome.spill ? 0 : 1;
+        end
+      end
+    end
+    planner = null;
+    foreach (keys[i]) begin
+      send_row(random_row(keys[i], lengths[i], 0));
+    end
+    for (int i = 0; i < 400; i++) begin
+      int pick;
+      pick = $urandom_range(keys.size() - 1);
+      send_row(random_row(keys[pick], lengths[pick], i == 399));
+    end
+    wait_rows_sent(40000);
+    $display("Expecting %0d groups and %0d spills", queries[0].groups, queries[0].spills);
+    if (queries[0].groups < 1000) begin
+      fail($sformatf("only %0d groups in the full dictionary", queries[0].groups));
+    end
+    wait_queries(1, 40000);
+
+    $display("Query 2: old and new keys after the clear");
+    for (int i = 0; i < 60; i++) begin
+      if (i % 2 == 0) begin
+        send_row(random_row(keys[i], lengths[i], i == 59));
+      end else begin
+        send_row(random_row(random_key(8), 8, i == 59));
+      end
+    end
+    wait_rows_sent(20000);
+    wait_queries(2, 20000);
+  endtask
+
+  // Mixed traffic of hot keys, new keys and spills
+  task automatic send_mixed(input int count, input logic [KEY_W-1:0] hot [$], input bit last);
+    logic [LEN_W-1:0] length;
+    int pick;
+    for (int i = 0; i < count; i++) begin
+      pick = $urandom_range(99);
+      if (pick < 15) begin
+        length = LEN_W'($urandom_range(15, 9));
+        send_row(make_row({$urandom, $urandom}, length, {$urandom, $urandom}, $urandom, last && i == count - 1));
+      end else if (pick < 25) begin
+        send_row(random_row(random_key(8), 8, last && i == count - 1));
+      end else begin
+        send_row(random_row(hot[$urandom_range(hot.size() - 1)], 8, last && i == count - 1));
+      end
+    end
+  endtask
+
+  // Eviction burst right before the last row
+  task automatic send_eviction_burst(input int rounds);
+    logic [KEY_W-1:0] ring [$];
+    for (int i = 0; i <= COMBINE_DEPTH; i++) begin
+      ring.push_back(random_key(8));
+    end
+    for (int round = 0; round < rounds; round++) begin
+      foreach (ring[i]) begin
+        send_row(random_row(ring[i], 8, 0));
+      end
+    end
+    send_row(random_row(random_key(8), 8, 0));
+    foreach (ring[i]) begin
+      send_row(random_row(ring[i], 8, i == COMBINE_DEPTH));
+    end
+  endtask
+
+  // Back-pressure on out_ready and gaps in row_valid
+  task automatic test_backpressure();
+    logic [KEY_W-1:0] hot [$];
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      hot.push_back(random_key(8));
+    end
+
+    $display("Query 1: random out_ready bursts and row gaps");
+    out_low_pct = 20;
+    out_burst_max = 40;
+    row_gap_pct = 30;
+    send_mixed(800, hot, 0);
+    wait_rows_sent(40000);
+
+    $display("out_ready held low for 1500 cycles");
+    out_hold_low = 1;
+    row_gap_pct = 0;
+    send_mixed(600, hot, 0);
+    wait_cycles(1500);
+    out_hold_low = 0;
+    wait_rows_sent(40000);
+    send_eviction_burst(3);
+    wait_rows_sent(40000);
+    wait_queries(1, 40000);
+
+    $display("Query 2: out_ready low half of the time, query ending on evictions");
+    out_low_pct = 50;
+    out_burst_max = 8;
+    row_gap_pct = 10;
+    send_mixed(400, hot, 0);
+    send_eviction_burst(2);
+    wait_rows_sent(40000);
+    wait_queries(2, 40000);
+    out_low_pct = 0;
+    row_gap_pct = 0;
+  endtask
+
+  // Send a short query and check it ends
+  task automatic run_short_query(input int count, input int expected_done);
+    logic [LEN_W-1:0] length;
+    for (int i = 0; i < count; i++) begin
+      length = LEN_W'($urandom_range(8));
+      send_row(random_row(random_key(length), length, i == count - 1));
+    end
+    wait_rows_sent(20000);
+    wait_queries(expected_done, 20000);
+  endtask
+
+  // Start an access in the background, first csr_clk cycle on
+  bit background_done;
+  bit background_finished;
+  logic [31:0] background_data;
+
+  task automatic background_access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    background_finished = 0;
+    fork
+      begin
+        csr_access(write, address, data, background_data, background_done);
+        background_finished = 1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background();
+    int waited;
+    waited = 0;
+    while (!background_finished) begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > 400) begin
+        fail("background access never finished");
+        return;
+      end
+    end
+  endtask
+
+  // Each reset in mid-traffic and mid-access at its minimum length
+  task automatic test_resets();
+    logic [KEY_W-1:0] hot [$];
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(random_key(8));
+    end
+
+    // rst_n alone in mid-traffic
+    $display("rst_n alone for %0.0f ns in mid-traffic", CORE_RESET_NS);
+    send_mixed(2000, hot, 0);
+    wait_cycles(300);
+    pulse_core_reset(CORE_RESET_NS);
+    flush_rows();
+    send_mixed(30, hot, 0);
+    csr_write_reg(REG_CTRL, 32'h1);
+    wait_row_ready(2000);
+    send_mixed(200, hot, 1);
+    wait_rows_sent(20000);
+    wait_queries(1, 20000);
+    csr_expect(REG_QUERIES, 32'h1);
+
+    // csr_rst_n alone in mid-access while rows keep flowing
+    $display("csr_rst_n alone for %0.0f ns in mid-access", CSR_RESET_NS);
+    send_mixed(1500, hot, 0);
+    wait_cycles(200);
+    background_access(0, REG_CONFIG, '0);
+    wait_cycles(30);
+    pulse_csr_reset(CSR_RESET_NS);
+    wait_background();
+    if (background_done) begin
+      fail("access completed across csr_rst_n");
+    end
+    csr_expect(REG_CTRL, 32'h1);
+    csr_expect(REG_CONFIG, 32'h0000_0010);
+    send_mixed(100, hot, 1);
+    wait_rows_sent(20000);
+    wait_queries(2, 20000);
+    csr_expect(REG_QUERIES, 32'h2);
+
+    // Both together
+    $display("rst_n and csr_rst_n together in mid-traffic and mid-access");
+    send_mixed(1500, hot, 0);
+    wait_cycles(300);
+    background_access(1, REG_CTRL, 32'h1);
+    wait_cycles(20);
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      pulse_csr_reset(CSR_RESET_NS);
+    join
+    wait_background();
+    flush_rows();
+    send_mixed(20, hot, 0);
+    csr_write_reg(REG_CTRL, 32'h1);
+    csr_expect(REG_ROWS, 32'h0);
+    wait_row_ready(2000);
+    send_mixed(300, hot, 1);
+    wait_rows_sent(20000);
+    wait_queries(3, 20000);
+    csr_expect(REG_QUERIES, 32'h1);
+    csr_expect_counter(EV_ROWS);
+  endtask
+
+  // Bring the completed access count to a parity
+  task automatic align_parity(input int parity, input logic [15:0] address, input logic [31:0] data);
+    if ((csr_done_count % 2) == parity) begin
+      csr_expect(REG_CONFIG, 32'h0000_0010);
+    end
+    csr_write_reg(address, data);
+  endtask
+
+  // One reset of one domain at an offset into an access
+  task automatic csr_reset_case(input bit core, input int parity, input int offset_ns, input real core_length_ns);
+    logic [31:0] data;
+    bit in_flight;
+
+    in_flight = (offset_ns >= 0);
+    if (core) begin
+      // Last completed access enables, so a repeat after reset would show
+      align_parity(parity, REG_CTRL, 32'h1);
+      if (in_flight) begin
+        background_access(1, REG_CTRL, 32'h1);
+        #(real'(offset_ns) + 22.0);
+      end
+      pulse_core_reset(core_length_ns);
+      if (in_flight) begin
+        wait_background();
+        if (!background_done) begin
+          fail("access across rst_n not completed");
+        end else if (csr_ack_time > core_reset_fall_time && csr_ack_time < core_reset_rise_time) begin
+          // Accept either outcome for an acknowledge that came while the
+          // core was entering reset
+          csr_read_reg(REG_CTRL, data);
+          if (data[31:1] != 0) begin
+            fail($sformatf("CTRL read %08h", data));
+          end
+          if (!data[0]) begin
+            csr_write_reg(REG_CTRL, 32'h1);
+          end
+        end else if (csr_ack_time < core_reset_fall_time) begin
+          csr_expect(REG_CTRL, 32'h0);
+          csr_write_reg(REG_CTRL, 32'h1);
+        end else begin
+          csr_expect(REG_CTRL, 32'h1);
+        end
+      end else begin
+        csr_expect(REG_CTRL, 32'h0);
+        wait_cycles(320);
+        if (row_ready !== 1'b0) begin
+          fail("row_ready rose after rst_n with CTRL.enable clear");
+        end
+        csr_write_reg(REG_CTRL, 32'h1);
+      end
+      wait_row_ready(2000);
+      run_short_query(5, queries_done + 1);
+    end else begin
+      // Last completed access clears ROWS, so a repeat after reset would show
+      align_parity(parity, REG_ROWS, 32'h0);
+      send_row(random_row(random_key(8), 8, 0));
+      send_row(random_row(random_key(8), 8, 0));
+      send_row(random_row(random_key(8), 8, 0));
+      wait_rows_sent(1000);
+      if (in_flight) begin
+        background_access((offset_ns / 20) % 2 == 1, ((offset_ns / 20) % 2 == 1) ? REG_CTRL : REG_CONFIG, 32'h1);
+        #(real'(offset_ns) + 22.0);
+      end
+      pulse_csr_reset(CSR_RESET_NS);
+      if (in_flight) begin
+        wait_background();
+      end
+      csr_expect(REG_ROWS, 32'h3);
+      csr_expect(REG_CTRL, 32'h1);
+      csr_expect(REG_ROWS, 32'h3);
+      send_row(random_row(random_key(8), 8, 1));
+      wait_rows_sent(1000);
+      wait_queries(queries_done + 1, 20000);
+    end
+  endtask
+
+  // Resets of one domain against every phase of an access
+  task automatic test_csr_resets();
+    string place;
+    for (int core = 0; core < 2; core++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -20; offset <= 140; offset += 20) begin
+          place = (offset < 0) ? "between accesses" : $sformatf("%0d ns into an access", offset);
+          $display("%s reset after an %s count of accesses, %s", (core == 1) ? "Core" : "Register port",
+                   (parity == 1) ? "odd" : "even", place);
+          csr_reset_case(core == 1, parity, offset, CORE_RESET_NS);
+        end
+      end
+    end
+
+    // Repeat the core reset with a slower csr_clk, for five of its periods
+    csr_period_ns = 30.0;
+    wait_cycles(100);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = -30; offset <= 180; offset += 30) begin
+        place = (offset < 0) ? "between accesses" : $sformatf("%0d ns into an access", offset);
+        $display("Core reset with csr_clk at 30 ns after an %s count of accesses, %s", (parity == 1) ? "odd" : "even",
+                 place);
+        csr_reset_case(1, parity, offset, 5.0 * csr_period_ns);
+      end
+    end
+    csr_period_ns = 20.0;
+  endtask
+
+  // Register map, access rules and counters against traffic
+  task automatic test_registers();
+    logic [KEY_W-1:0] hot [$];
+    logic [15:0] unmapped [8];
+    unmapped = '{16'h001C, 16'h0020, 16'h0100, 16'h8000, 16'hFFFC, 16'h0001, 16'h0009, 16'h0016};
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(random_key(8));
+    end
+
+    // Reset values and STATUS in init
+    $display("Reset values");
+    pulse_core_reset(CORE_RESET_NS);
+    csr_expect(REG_STATUS, 32'h0000_0100);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_expect(REG_ROWS, 32'h0);
+    csr_expect(REG_SPILLS, 32'h0);
+    csr_expect(REG_GROUPS, 32'h0);
+    csr_expect(REG_QUERIES, 32'h0);
+    csr_expect(REG_CONFIG, 32'h0000_0010);
+    wait_cycles(400);
+    csr_expect(REG_STATUS, 32'h0000_0001);
+
+    // Access rules
+    $display("Access rules and unmapped addresses");
+    csr_write_reg(REG_CTRL, 32'hFFFF_FFFE);
+    csr_expect(REG_CTRL, 32'h0);
+    csr_write_reg(REG_CTRL, 32'hFFFF_FFFF);
+    csr_expect(REG_CTRL, 32'h1);
+    csr_write_reg(REG_CONFIG, 32'h0);
+    csr_write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    csr_expect(REG_CONFIG, 32'h0000_0010);
+    csr_expect(REG_STATUS, 32'h0000_0001);
+    send_mixed(50, hot, 0);
+    wait_rows_sent(2000);
+    wait_cycles(100);
+    foreach (unmapped[i]) begin
+      csr_write_reg(unmapped[i], 32'h0);
+      csr_expect(unmapped[i], 32'h0);
+    end
+    csr_expect(REG_CTRL, 32'h1);
+    csr_expect(REG_ROWS, 32'd50);
+    csr_expect_counter(EV_SPILLS);
+
+    // Clear enable in mid-query
+    $display("CTRL.enable cleared and set in mid-query");
+    send_mixed(3000, hot, 0);
+    wait_cycles(200);
+    csr_write_reg(REG_CTRL, 32'h0);
+    if (row_ready !== 1'b0) begin
+      fail("row_ready high when the write of CTRL.enable 0 was acknowledged");
+    end
+    csr_expect_counter(EV_ROWS);
+    wait_cycles(100);
+    csr_expect(REG_STATUS, 32'h0000_0001);
+    csr_expect_counter(EV_ROWS);
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk);
+      if (row_ready !== 1'b0) begin
+        fail("row_ready high with CTRL.enable clear");
+        break;
+      end
+    end
+    csr_write_reg(REG_CTRL, 32'h1);
+    csr_expect(REG_STATUS, 32'h0000_0101);
+
+    // Clear counters while they count
+    $display("Counters cleared while rows and words flow");
+    csr_clear_counter(EV_ROWS);
+    csr_expect_counter(EV_ROWS);
+    csr_clear_counter(EV_SPILLS);
+    csr_expect_counter(EV_SPILLS);
+    csr_expect_counter(EV_ROWS);
+    wait_rows_sent(20000);
+    send_mixed(100, hot, 1);
+    wait_rows_sent(20000);
+    wait_queries(1, 20000);
+    for (int i = 0; i < 4; i++) begin
+      csr_expect_counter(i);
+    end
+
+    // Clear GROUPS and QUERIES as the results leave
+    $display("Counters cleared at the end of a query");
+    send_mixed(400, hot, 1);
+    wait_rows_sent(20000);
+    while (!(out_valid === 1'b1 && out_data[1:0] == OUT_RESULT) && queries_done < 2) begin
+      @(posedge clk);
+    end
+    csr_clear_counter(EV_GROUPS);
+    csr_clear_counter(EV_QUERIES);
+    wait_queries(2, 20000);
+    for (int i = 0; i < 4; i++) begin
+      csr_expect_counter(i);
+    end
+
+    // Phases held by out_ready
+    $display("STATUS in the wait, drain and clear phases");
+    out_hold_low = 1;
+    for (int i = 0; i < 20; i++) begin
+      send_row(make_row({$urandom, $urandom}, 4'd9, {$urandom, $urandom}, $urandom, 0));
+    end
+    send_row(random_row(hot[0], 8, 1));
+    wait_rows_sent(2000);
+    wait_cycles(100);
+    csr_expect(REG_STATUS, 32'h0000_0102);
+    out_hold_low = 0;
+    wait_queries(3, 20000);
+    out_hold_low = 1;
+    send_mixed(30, hot, 0);
+    for (int i = 0; i < 10; i++) begin
+      send_row(random_row(random_key(8), 8, i == 9));
+    end
+    wait_rows_sent(2000);
+    wait_cycles(300);
+    csr_expect(REG_STATUS, 32'h0000_0104);
+    out_hold_low = 0;
+    while (!(out_valid === 1'b1 && out_ready === 1'b1 && out_data[1:0] == OUT_EOQ)) begin
+      @(posedge clk);
+    end
+    csr_expect(REG_STATUS, 32'h0000_0105);
+    wait_queries(4, 20000);
+    wait_cycles(400);
+    csr_expect(REG_STATUS, 32'h0000_0001);
+    csr_expect(REG_QUERIES, 32'h3);
+    for (int i = 0; i < 4; i++) begin
+      csr_expect_counter(i);
+    end
+  endtask
+
+  // Pass stream under traffic and both resets
+  task automatic test_pass();
+    logic [KEY_W-1:0] hot [$];
+    for (int i = 0; i < 8; i++) begin
+      hot.push_back(random_key(8));
+    end
+    pass_valid_pct = 60;
+    pass_credit_pct = 50;
+    $display("Pass stream with rows flowing");
+    send_mixed(500, hot, 1);
+    wait_rows_sent(20000);
+    wait_queries(1, 20000);
+
+    $display("Pass stream across rst_n, csr_rst_n and both");
+    pulse_core_reset(CORE_RESET_NS);
+    wait_cycles(50);
+    pulse_csr_reset(CSR_RESET_NS);
+    wait_cycles(50);
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      pulse_csr_reset(CSR_RESET_NS);
+    join
+    pass_valid_pct = 100;
+    pass_credit_pct = 100;
+    wait_cycles(100);
+    pass_valid_pct = 0;
+    pass_credit_pct = 0;
+    wait_cycles(20);
+    pass_valid_pct = 50;
+    pass_credit_pct = 50;
+    csr_write_reg(REG_CTRL, 32'h1);
+    wait_row_ready(2000);
+    send_mixed(100, hot, 1);
+    wait_rows_sent(20000);
+    wait_queries(2, 20000);
+  endtask
+
+  // Several queries back to back
+  task automatic test_queries();
+    logic [KEY_W-1:0] hot [$];
+    $display("Five queries back to back");
+    for (int query = 0; query < 3; query++) begin
+      hot.delete();
+      for (int i = 0; i < 12; i++) begin
+        hot.push_back(random_key(8));
+      end
+      send_mixed(300 + 100 * query, hot, 1);
+    end
+    send_eviction_burst(4);
+    send_row(random_row(random_key(2), 2, 1));
+    wait_rows_sent(40000);
+    wait_queries(5, 40000);
+
+    $display("One-row queries");
+    send_row(make_row({$urandom, $urandom}, 4'd11, {$urandom, $urandom}, $urandom, 1));
+    send_row(random_row(random_key(0), 0, 1));
+    wait_rows_sent(40000);
+    wait_queries(7, 40000);
+  endtask
