@@ -125,10 +125,12 @@ Group codes
 The code of a key is fully determined by the keys of the query in the order
 in which they were accepted. The reference model in ``model/`` computes it.
 
-The bank number is ``bank_hash(key, length)`` from ``rtl/gbe_pkg.sv``: the
-four 16-bit chunks of the masked key are XORed, the two bytes of the result
-are XORed, the four bit pairs of that byte are XORed, and both bit pairs of
-the length are XORed in.
+The bank number is ``bank_hash(key, length)`` from ``rtl/gbe_pkg.sv``. The
+four 16-bit chunks of the masked key are XORed into one 16-bit word F. Bank
+bit 0 is the parity of ``F & 0x55FF`` and of length bits 0 and 2, and bank
+bit 1 the parity of ``F & 0xAA33`` and of length bits 1 and 3. The masks
+keep the bank number independent of each level's bucket, so keys that differ
+in one chunk only still reach every bucket of that level.
 
 Each bank holds four trie levels of 256 buckets with two ways. Level *i*
 takes key chunk *i* (chunk 1 is bits 15:0). The parent at level 1 is the

@@ -87,12 +87,15 @@ package gbe_pkg;
   endfunction
 
   // Fold key and length to a bank number
+  // The two masks are chosen so that, within one bank, a key that varies in a
+  // single chunk still reaches all 256 buckets of that chunk's level.
   function automatic logic [BANK_W-1:0] bank_hash(input logic [KEY_W-1:0] key, input logic [LEN_W-1:0] length);
     logic [15:0] fold16;
-    logic [7:0] fold8;
+    logic [BANK_W-1:0] bank;
     fold16 = key[15:0] ^ key[31:16] ^ key[47:32] ^ key[63:48];
-    fold8 = fold16[7:0] ^ fold16[15:8];
-    return fold8[1:0] ^ fold8[3:2] ^ fold8[5:4] ^ fold8[7:6] ^ length[1:0] ^ length[3:2];
+    bank[0] = ^(fold16 & 16'h55FF) ^ length[0] ^ length[2];
+    bank[1] = ^(fold16 & 16'hAA33) ^ length[1] ^ length[3];
+    return bank;
   endfunction
 
   // Bucket of a parent and chunk at one level (1 to 4)

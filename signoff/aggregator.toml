@@ -8,6 +8,11 @@ gds = "build/aggregator/final/aggregator.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The top bench that tests this partition also holds the other partition's SRAM.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aggregator.func.sdc"]

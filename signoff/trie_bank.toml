@@ -8,6 +8,11 @@ gds = "build/trie_bank/final/trie_bank.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The top bench that tests this partition also holds the other partition's SRAM.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trie_bank.func.sdc"]
