@@ -1,0 +1,23 @@
+# Songkhla-GBE build
+
+LEVELS := trie_bank aggregator gbe_top
+
+.PHONY: all floorplan place check images ci
+all: place
+
+include tools/synth.mk
+include tools/layout.mk
+
+# Layout stages of every level, partitions first, then the checks
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+	$(MAKE) --no-print-directory -k check
+check: $(addprefix check-,$(LEVELS))
+images: $(addprefix image-,$(LEVELS))
+
+# Each level starts from its synthesized netlist
+$(foreach level,$(LEVELS),$(eval floorplan-$(level) gp-$(level) place-$(level): build/$(level)/synth/$(level).v))
+
+# Landing checks: the trie bank placed globally, checked, and its netlist proved against the RTL
+ci: ci-place
+	$(MAKE) --no-print-directory eqcheck-trie_bank NETLIST=build/trie_bank/gp/trie_bank.v

@@ -1,0 +1,24 @@
+# Aggregator layout settings
+
+export DESIGN_NAME = aggregator
+export DESIGN_NICKNAME = aggregator
+include $(FLOW_DIR)/common/asap7.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan, as tall as the bank column of the top
+export UTILIZATION_PCT = 50
+export CORE_HEIGHT_UM = 270.0
+export SIDE_MARGIN_UM = 8.64
+export IO_CONSTRAINTS = $(FLOW_DIR)/aggregator/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aggregator/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = clk 0 19
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,49 @@
+#!/bin/sh
+# Stage restart by content
+set -e
+results=$1
+netlist=$2
+sdc=$3
+level=$4
+flow=$(dirname "$0")/..
+mkdir -p "$results"
+
+# Copy an input only when its content changed, and drop the stage that reads it
+update() {
+  if ! cmp -s "$1" "$2"; then
+    cp "$1" "$2"
+    rm -f "$results/$3"
+    echo "stage inputs: $1 changed, $3 will be redone"
+  fi
+}
+
+for file in "$netlist" "$sdc"; do
+  if [ ! -f "$file" ]; then
+    echo "stage inputs: $file is missing" >&2
+    exit 1
+  fi
+done
+update "$netlist" "$results/1_2_yosys.v" 1_synth.odb
+update "$sdc" "$results/1_2_yosys.sdc" 1_synth.odb
+
+# The SDC sources its neighbours from its own folder
+for file in "$(dirname "$sdc")"/*.sdc; do
+  update "$file" "$results/$(basename "$file")" 1_synth.odb
+done
+
+# Hash the hooks and settings of each stage group
+floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk "$flow/$level"/* | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl)
+cat $floorplan_files | md5sum > "$results/.floorplan.new"
+cat "$flow/common/scan_stitch.tcl" "$flow/common/connect_supplies.tcl" | md5sum > "$results/.place.new"
+for group in floorplan:2_1_floorplan.odb place:3_1_place_gp_skip_io.odb; do
+  name=${group%%:*}
+  update "$results/.$name.new" "$results/.$name.md5" "${group#*:}"
+done
+
+# Partition views at the top
+if [ "$level" = gbe_top ]; then
+  mkdir -p "$results/../../../../blocks"
+  for view in "$results"/../../../../../trie_bank/blocks/* "$results"/../../../../../aggregator/blocks/*; do
+    update "$view" "$results/../../../../blocks/$(basename "$view")" 1_synth.odb
+  done
+fi

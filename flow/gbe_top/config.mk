@@ -1,0 +1,36 @@
+# Top layout settings
+
+export DESIGN_NAME = gbe_top
+export DESIGN_NICKNAME = gbe_top
+include $(FLOW_DIR)/common/asap7.mk
+
+# Partitions as placed abstracts, one timing view a corner
+BLOCK_VIEWS = $(WORK_HOME)/blocks
+export ADDITIONAL_LEFS = $(BLOCK_VIEWS)/trie_bank.lef $(BLOCK_VIEWS)/aggregator.lef
+export SLOW_BLOCK_LIBS = $(BLOCK_VIEWS)/trie_bank_slow.lib $(BLOCK_VIEWS)/aggregator_slow.lib
+export FAST_BLOCK_LIBS = $(BLOCK_VIEWS)/trie_bank_fast.lib $(BLOCK_VIEWS)/aggregator_fast.lib
+export ADDITIONAL_LIBS =
+
+# Floorplan from the partitions, channels and strips
+export DIE_ASPECT = 1.2
+export CHANNEL_UM = 10.8
+export WEST_STRIP_UM = 43.2
+export EAST_STRIP_UM = 21.6
+export MIN_STRIP_UM = 10.8
+export PASS_BAND_UM = 60
+export PASS_BAND_EAST_GAP_UM = 4.32
+export IO_CONSTRAINTS = $(FLOW_DIR)/gbe_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/gbe_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/gbe_top/fences.tcl
+export PDN_TCL = $(FLOW_DIR)/gbe_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan chains of the top's own flops, as chains 12 to 59 pass through the partitions
+export SCAN_CHAINS = clk 0 10 csr_clk 11 11
+
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/gbe_top/wire_rc.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,25 @@
+# Trie bank layout settings
+
+export DESIGN_NAME = trie_bank
+export DESIGN_NICKNAME = trie_bank
+include $(FLOW_DIR)/common/asap7.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+export UTILIZATION_PCT = 52
+export CORE_HEIGHT_UM = 56.16
+export WEST_REGION_UM = 10.8
+export EAST_REGION_UM = 64.8
+export IO_CONSTRAINTS = $(FLOW_DIR)/trie_bank/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/trie_bank/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export SCAN_CHAINS = clk 0 7
+
+# Placement
+export PLACE_DENSITY = 0.62
