@@ -42,8 +42,8 @@ pass_out_data           out    528    north  clk        560 ps
 pass_credit_in          in     1      north  clk        500 ps
 scan_en                 in     1      south  tester     half the shift period
 test_mode               in     1      south  tester     held at 0 in functional use
-scan_in                 in     60     south  tester     half the shift period
-scan_out                out    60     south  tester     half the shift period
+scan_in                 in     64     south  tester     half the shift period
+scan_out                out    64     south  tester     half the shift period
 ======================  =====  =====  =====  =========  ============================
 
 Rows
@@ -285,5 +285,5 @@ clock. `test_mode` high makes both resets act directly from their pins,
 without the synchronizers, for capture. Chain *k* runs from `scan_in[k]` to
 `scan_out[k]`. Chains 0 to 10 are the top's `clk` registers, chain 11 the
 top's `csr_clk` registers, chains 12 to 43 the banks (eight each, bank 0
-first) and chains 44 to 59 the aggregator. Each chain holds at most 600
+first) and chains 44 to 63 the aggregator. Each chain holds at most 600
 registers. The chain order is written by the layout flow.

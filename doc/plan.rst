@@ -130,8 +130,8 @@ out_data          out   256    east
 out_credit        in    1      east   pulse: one output stage entry freed
 scan_en           in    1      south
 test_mode         in    1      south
-scan_in           in    16     south
-scan_out          out   16     south
+scan_in           in    20     south
+scan_out          out   20     south
 ================  ====  =====  =====  =================================================
 
 Credits and grants

@@ -9,6 +9,7 @@ package gbe_pkg;
   localparam int MEAS_B_W = 32;
   localparam int ROW_W = 192;
   localparam int OUT_W = 256;
+  localparam int OUT_USED_W = 209;
 
   // Trie and group code
   localparam int BANKS = 4;
@@ -35,7 +36,7 @@ package gbe_pkg;
 
   // Scan chains per level
   localparam int BANK_CHAINS = 8;
-  localparam int AGG_CHAINS = 16;
+  localparam int AGG_CHAINS = 20;
   localparam int TOP_OWN_CHAINS = 12;
   localparam int TOP_CHAINS = TOP_OWN_CHAINS + BANKS * BANK_CHAINS + AGG_CHAINS;
 

@@ -33,7 +33,10 @@ module gbe_top
 
   // Resets
   logic             core_early_n;
-  logic             core_reset_n;
+  logic             west_reset_n;
+  logic             spine_reset_n;
+  logic             east_reset_n;
+  logic             register_reset_n;
   logic [BANKS-1:0] bank_reset_n;
   logic             aggregator_reset_n;
   logic             csr_early_n;
@@ -116,7 +119,10 @@ module gbe_top
     .csr_rst_n          (csr_rst_n),
     .test_mode          (test_mode),
     .core_early_n       (core_early_n),
-    .core_reset_n       (core_reset_n),
+    .west_reset_n       (west_reset_n),
+    .spine_reset_n      (spine_reset_n),
+    .east_reset_n       (east_reset_n),
+    .register_reset_n   (register_reset_n),
     .bank_reset_n       (bank_reset_n),
     .aggregator_reset_n (aggregator_reset_n),
     .csr_early_n        (csr_early_n),
@@ -128,7 +134,7 @@ module gbe_top
 
   top_ingress u_ingress (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (west_reset_n),
     .ready_clear_n  (core_early_n),
     .accepting      (accepting),
     .row_valid      (row_valid),
@@ -146,7 +152,7 @@ module gbe_top
 
   top_query u_query (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (west_reset_n),
     .row_taken         (row_taken),
     .row_last          (row_last),
     .aggregator_credit (agg_credit_taken),
@@ -281,7 +287,7 @@ module gbe_top
   // Spine
   top_merge u_merge (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (spine_reset_n),
     .ret_avail           (ret_avail),
     .ret_grant           (ret_grant),
     .ret_valid           (ret_valid),
@@ -328,14 +334,14 @@ module gbe_top
     .out_credit     (agg_out_credit),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[59:44]),
-    .scan_out       (scan_out[59:44])
+    .scan_in        (scan_in[63:44]),
+    .scan_out       (scan_out[63:44])
   );
 
   // East strip
   top_output u_output (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (east_reset_n),
     .word_valid  (agg_out_valid),
     .word_data   (agg_out_data),
     .word_credit (agg_out_credit),
@@ -370,7 +376,7 @@ module gbe_top
 
   top_csr_core u_csr_core (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (register_reset_n),
     .flag_set_n         (core_early_n),
     .request_toggle     (request_toggle),
     .held_write         (held_write),

@@ -22,9 +22,10 @@ module top_output
   localparam int POINTER_W = $clog2(QUEUE_DEPTH);
   localparam int FILL_W = $clog2(QUEUE_DEPTH + 1);
 
-  logic                 port_valid;
-  logic [OUT_W-1:0]     port_data;
-  logic [OUT_W-1:0]     entries [QUEUE_DEPTH];
+  logic                  port_valid;
+  logic [OUT_USED_W-1:0] port_data;
+  logic [OUT_USED_W-1:0] entries [QUEUE_DEPTH];
+  logic [OUT_USED_W-1:0] head_data;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [FILL_W-1:0]   count;
@@ -43,8 +44,10 @@ module top_output
     end
   end
 
+  // Bits above the result's max field are zero in every word, so they are
+  // tied at the pins rather than carried.
   always_ff @(posedge clk) begin
-    port_data <= word_data;
+    port_data <= word_data[OUT_USED_W-1:0];
   end
 
   // Decide the moves of this cycle
@@ -90,9 +93,11 @@ module top_output
 
   always_ff @(posedge clk) begin
     if (head_free) begin
-      out_data <= queue_empty ? port_data : entries[read_pointer];
+      head_data <= queue_empty ? port_data : entries[read_pointer];
     end
   end
+
+  assign out_data = {{(OUT_W - OUT_USED_W){1'b0}}, head_data};
 
   // Return a credit and note the kind at each transfer
   always_ff @(posedge clk) begin
@@ -104,7 +109,7 @@ module top_output
   end
 
   always_ff @(posedge clk) begin
-    sent_kind <= out_data[1:0];
+    sent_kind <= head_data[1:0];
   end
 
   assign spill_sent = word_credit && (sent_kind == OUT_SPILL);

@@ -12,6 +12,17 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# Hardened partitions, placed in the top by their abstracts
+[[macro]]
+name = "trie_bank"
+lef = "build/trie_bank/blocks/trie_bank.lef"
+lib = { slow = "build/trie_bank/blocks/trie_bank_slow.lib", fast = "build/trie_bank/blocks/trie_bank_fast.lib" }
+
+[[macro]]
+name = "aggregator"
+lef = "build/aggregator/blocks/aggregator.lef"
+lib = { slow = "build/aggregator/blocks/aggregator_slow.lib", fast = "build/aggregator/blocks/aggregator_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gbe_top.func.sdc"]
