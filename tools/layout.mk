@@ -33,6 +33,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval gp-check-$(level): ; $$(call check_stage
 $(foreach level,$(LAYOUT_LEVELS),$(eval image-$(level): doc/images/$(level)_place.png))
 $(foreach level,$(PARTITIONS),$(eval abstract-$(level): ; $$(call orfs,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow ABSTRACT_CORNER=slow) && $$(call orfs,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast ABSTRACT_CORNER=fast)))
 
+$(foreach level,$(LAYOUT_LEVELS),$(eval gp-def-$(level): ; $$(call orfs,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=3_3_write_def DEF_STAGE=3_3_place_gp)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval gp-netlist-$(level): ; $$(call orfs,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=3_write_netlist NETLIST_STAGE=3_3_place_gp NETLIST_OUT=$(abspath build/$(level)/gp/$(level).v))))
 
 # The top reads the partitions' placed abstracts
@@ -55,7 +56,7 @@ doc/images/%_place.png: FORCE
 .PHONY: ci-place
 ci-place:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory gp-trie_bank gp-check-trie_bank gp-netlist-trie_bank; status=$$?; \
+	$(MAKE) --no-print-directory gp-trie_bank gp-check-trie_bank gp-netlist-trie_bank gp-def-trie_bank; status=$$?; \
 	echo "ci-place: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 .PHONY: FORCE
