@@ -18,6 +18,8 @@ images: $(addprefix image-,$(LEVELS))
 # Each level starts from its synthesized netlist
 $(foreach level,$(LEVELS),$(eval floorplan-$(level) gp-$(level) place-$(level): build/$(level)/synth/$(level).v))
 
-# Landing checks: the trie bank placed globally, checked, and its netlist proved against the RTL
-ci: ci-place
-	$(MAKE) --no-print-directory eqcheck-trie_bank NETLIST=build/trie_bank/gp/trie_bank.v
+# Landing checks: bench, coverage and mutants of the top, the trie bank
+# placed globally, checked and proved against its RTL, and the early
+# sign-off of every level
+ci:
+	scripts/ci.sh

@@ -1,6 +1,9 @@
 include = "signoff/gbe_top.limits.toml"
 design = "design.json"
 
+[vars]
+blocks = "build"
+
 [files]
 synth = "build/gbe_top/synth/gbe_top.v"
 def = "build/gbe_top/final/gbe_top.def"
@@ -15,13 +18,13 @@ name = "fakeram_256x128"
 # Hardened partitions, placed in the top by their abstracts
 [[macro]]
 name = "trie_bank"
-lef = "build/trie_bank/blocks/trie_bank.lef"
-lib = { slow = "build/trie_bank/blocks/trie_bank_slow.lib", fast = "build/trie_bank/blocks/trie_bank_fast.lib" }
+lef = "$blocks/trie_bank/blocks/trie_bank.lef"
+lib = { slow = "$blocks/trie_bank/blocks/trie_bank_slow.lib", fast = "$blocks/trie_bank/blocks/trie_bank_fast.lib" }
 
 [[macro]]
 name = "aggregator"
-lef = "build/aggregator/blocks/aggregator.lef"
-lib = { slow = "build/aggregator/blocks/aggregator_slow.lib", fast = "build/aggregator/blocks/aggregator_fast.lib" }
+lef = "$blocks/aggregator/blocks/aggregator.lef"
+lib = { slow = "$blocks/aggregator/blocks/aggregator_slow.lib", fast = "$blocks/aggregator/blocks/aggregator_fast.lib" }
 
 [[mode]]
 name = "func"

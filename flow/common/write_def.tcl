@@ -1,4 +1,8 @@
-# Placed DEF for drawing
+# DEF of a placed stage
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-write_def $::env(RESULTS_DIR)/3_place.def
+set stage 3_place
+if {[info exists ::env(DEF_STAGE)]} {
+  set stage $::env(DEF_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+write_def $::env(RESULTS_DIR)/$stage.def
