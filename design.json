@@ -89,7 +89,9 @@
   "model": "model/gbe_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "trie_bank",
+    "aggregator"
   ],
   "platform": "asap7",
   "flow": {
