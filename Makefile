@@ -7,6 +7,8 @@ all: place
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
+include formal/formal.mk
 
 # Layout stages of every level, partitions first, then the checks
 floorplan: $(addprefix floorplan-,$(LEVELS))
@@ -23,3 +25,12 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level) gp-$(level) place-$(level): 
 # sign-off of every level
 ci:
 	scripts/ci.sh
+
+# Size and threshold-voltage targets over all levels
+.PHONY: targets model
+targets:
+	python3 scripts/check_targets.py
+
+# Protocol models, outside CI
+model:
+	model/protocol/run_models.sh

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Size and threshold-voltage targets over all levels"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+# Planned cells of each level and instances of it in the engine
+PLANNED = {"trie_bank": 19000, "aggregator": 21000, "gbe_top": 10000}
+INSTANCES = {"trie_bank": 4, "aggregator": 1, "gbe_top": 1}
+PLANNED_TOTAL = 107000
+SIZE_RATIO = 1.5
+SLVT_SHARE_MAX = 35.0
+
+# Cells that carry no function
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)", re.I)
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(")
+
+
+def latest_def(level):
+    base = pathlib.Path("build") / level / "results" / "asap7" / level / "base"
+    for name in ("6_final.def", "5_route.def", "4_cts.def", "3_place.def"):
+        if (base / name).exists():
+            return base / name
+    return None
+
+
+def synthesized_cells(path):
+    cells = 0
+    with open(path) as text:
+        for line in text:
+            match = INSTANCE.match(line)
+            if match and not match.group(1).startswith(("BUF", "TIE", "HB")):
+                cells += 1
+    return cells
+
+
+def read_cells(path, level):
+    macros = {"trie_bank", "aggregator", "fakeram_256x64", "fakeram_256x128"}
+    cells = 0
+    slvt = 0
+    in_components = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            match = COMPONENT.match(line)
+            if not match:
+                continue
+            master = match.group(2)
+            if master in macros or PHYSICAL.match(master):
+                continue
+            cells += 1
+            if master.endswith("_ASAP7_75t_SL"):
+                slvt += 1
+    return cells, slvt
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="defs", action="append", default=[],
+                        help="LEVEL=PATH, a layout to read in place of the latest")
+    parser.add_argument("--netlist", dest="netlists", action="append", default=[],
+                        help="LEVEL=PATH, a synthesized netlist to read in place of the built one")
+    arguments = parser.parse_args()
+    given = dict(item.split("=", 1) for item in arguments.defs)
+    netlists = dict(item.split("=", 1) for item in arguments.netlists)
+
+    failures = []
+    total = 0
+
+    # Synthesized cells, buffers and ties aside, against the planned size
+    print(f"{'level':12} {'synthesized':>11} {'planned':>8} {'ratio':>6}")
+    for level in PLANNED:
+        netlist = pathlib.Path(netlists.get(level, f"build/{level}/synth/{level}.v"))
+        if not netlist.exists():
+            failures.append(f"{level}: no synthesized netlist")
+            print(f"{level:12} missing")
+            continue
+        logic = synthesized_cells(netlist)
+        ratio = logic / PLANNED[level]
+        print(f"{level:12} {logic:11d} {PLANNED[level]:8d} {ratio:6.2f}")
+        if logic == 0:
+            failures.append(f"{level}: no cells read from {netlist}")
+        elif ratio > SIZE_RATIO:
+            failures.append(f"{level}: {logic} synthesized cells, {ratio:.2f} times the plan")
+
+    # Placed cells and SLVT share of the latest layout
+    print(f"{'level':12} {'layout':14} {'cells':>8} {'SLVT':>7}")
+    for level in PLANNED:
+        path = pathlib.Path(given[level]) if level in given else latest_def(level)
+        if path is None or not path.exists():
+            failures.append(f"{level}: no layout to read")
+            print(f"{level:12} missing")
+            continue
+        cells, slvt = read_cells(path, level)
+        if cells == 0:
+            failures.append(f"{level}: no cells read from {path}")
+            continue
+        share = 100.0 * slvt / cells
+        total += cells * INSTANCES[level]
+        print(f"{level:12} {path.stem:14} {cells:8d} {share:6.1f}%")
+        if share > SLVT_SHARE_MAX:
+            failures.append(f"{level}: SLVT share {share:.1f}% over {SLVT_SHARE_MAX}%")
+
+    print(f"placed cells over all levels, each bank counted four times: {total} (planned {PLANNED_TOTAL})")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("targets: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
