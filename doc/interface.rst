@@ -73,8 +73,8 @@ Output words
 ------------
 
 A word is transferred on every rising edge at which `out_valid` and
-`out_ready` are both high. `out_data` holds its value while `out_valid` is
-high and `out_ready` is low. Bits not listed are zero. The kind is in bits
+`out_ready` are both high. `out_valid` stays high and `out_data` holds its
+value while `out_ready` is low. Bits not listed are zero. The kind is in bits
 1:0 of every word and is never 0.
 
 Result, kind 1:
@@ -166,9 +166,16 @@ Query sequence
 A query may be empty of rows only in the sense that its last row is its only
 row. A row with the last bit set is counted and processed like any other.
 
+A query has ended when its end-of-query word is presented at `out_valid`.
+The end-of-query word can wait in the output stage while the clear runs, so
+with `out_ready` low the first rows of the next query may be accepted before
+the previous end-of-query word is transferred.
+
 Throughput is one row per cycle while fewer than 1 row in 64 carries a new
 key and the hot set of groups is at most 16 (``COMBINE_DEPTH``), with
-`out_ready` high.
+`out_ready` high. A hot set that rotates over more groups than that still
+gives correct results, at a lower rate (75% to 100% with every row missing
+the combining buffer).
 
 Register port
 -------------
@@ -184,7 +191,8 @@ The register port is a four-phase handshake on `csr_clk`:
    cycle after it sees `csr_ack` low.
 
 An access to an unmapped address is acknowledged, writes nothing and reads
-zero. Every register is 32 bits wide and word aligned.
+zero. Every address but the seven in the table is unmapped, unaligned ones
+included. Every register is 32 bits wide and word aligned.
 
 =======  ===========  ======  ========  =========================================
 Address  Name         Access  Reset     Content
@@ -239,7 +247,8 @@ reset on its own clock edges.
 =============  ====================================  ===========================
 Reset          Minimum length                        Both clocks
 =============  ====================================  ===========================
-`rst_n`        100 ns (5 `csr_clk` periods)          running
+`rst_n`        the longer of 100 ns and 5 `csr_clk`  running
+               periods
 `csr_rst_n`    80 ns (4 `csr_clk` periods)           running
 =============  ====================================  ===========================
 
@@ -252,17 +261,26 @@ Reset          Minimum length                        Both clocks
   words not yet transferred are lost, and `out_valid` falls within 4 cycles.
 * The pass stages have no reset and keep passing the filter engine's stream
   and credits.
-* An access on the register port that has not been acknowledged when the
-  core enters reset waits. `csr_ack` stays low while the core is in reset
-  and until its release has been seen by the `csr_clk` domain. The waiting
+* `row_ready` stays low for at least 256 cycles after `rst_n` rises, while
+  the memories are cleared.
+* An access on the register port that the core has not performed when it
+  enters reset waits. `csr_ack` stays low while the core is in reset and
+  until its release has been seen by the `csr_clk` domain. The waiting
   access is then performed once and acknowledged.
+* An access that the core performed just before it entered reset is
+  acknowledged if its acknowledge reaches the `csr_clk` domain ahead of the
+  core's in-reset flag, at most 3 `csr_clk` cycles after `rst_n` falls.
+  Otherwise it waits as above and is performed again after the reset. A
+  write acknowledged before `rst_n` fell is undone by the reset.
 
 `csr_rst_n` alone:
 
 * `csr_ack` falls within 3 `csr_clk` cycles, from a register, one cycle
   before the front end enters reset.
 * An access that the core has not yet performed is dropped. An access that
-  the core has performed stays performed, and its acknowledge is lost.
+  the core has performed stays performed, and its acknowledge is lost. The
+  host must issue such an access again, and no access is ever repeated or
+  invented by the engine.
 * The core keeps processing rows.
 
 After either reset ends, an access may start in the first `csr_clk` cycle.

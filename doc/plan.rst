@@ -173,6 +173,23 @@ bypass register, so a key that comes twice in a row, or two new keys in one
 bucket, never insert twice or overwrite each other. The pipeline stalls
 when the output FIFO cannot take the rows in flight.
 
+A new key costs one stall cycle in total, not one for each level that it
+writes, because the gap that the first write opens travels down the levels
+with the row's later writes. A row enters the levels only while the output
+FIFO can take it and every row already in flight.
+
+A grant sampled at the ``ret_grant`` port in cycle c puts the word on the
+``ret_`` ports with ``ret_valid`` in cycle c+2. ``ret_avail`` pulses in the
+cycle after a word is written into the output FIFO, and ``in_credit`` in
+the cycle after a row leaves the input FIFO. Fields that a kind does not use
+are zero: a spill has node 0, an update has reason and level 0, and a
+rebuilt key has measures 0. A drain or clear that arrives while rows are in
+flight waits until the levels are empty, and a drain goes before a clear.
+``ctl_idle`` is a register and falls two cycles after a ``ctl_drain`` or
+``ctl_clear`` pulse. It rises 259 cycles after reset and 260 cycles after a
+clear. A drain takes at least 512 cycles, since it reads every way of every
+level 4 bucket.
+
 On ``ctl_drain`` the bank, which is idle by then, walks the level 4 buckets
 0 to 255, way 0 then way 1, and for every valid leaf reads levels 3, 2 and 1
 upwards to rebuild the key, pipelined over leaves. It returns each leaf as a
@@ -218,6 +235,27 @@ cycles after reset.
 The output path sends a word only while it holds a credit for the top's
 output stage.
 
+Pops from the input FIFO stop during the SRAM clear, from ``ctl_flush``
+until the flush is done, and from the fourth done word until the
+end-of-query word is queued. A word is popped only while the eviction queue
+can take every row in stages 1 and 2 as well, so the queue never
+overflows. Rebuilt keys pass through the buffer stages and the eviction
+queue, so they stay behind every earlier eviction. A rebuilt key whose
+group was never updated returns count 0, sum 0 and max -2^31, which cannot
+happen while the flush rule holds. The least recently used entry is found
+from an age counter per entry. A flush clears the valid bits and keeps the
+ages, so invalid entries are reused first. ``ctl_idle`` is a register, high
+when no sweep, flush, end of query, input word, credit pulse, buffer stage,
+eviction or output word is pending. It does not wait for valid buffer
+entries, and it rises 258 cycles after reset. Every wide register loads
+through a clock gate, 76 of them at a depth of 16.
+
+With a rotating hot set of ``COMBINE_DEPTH`` + 1 groups every row misses and
+evicts. The queue head then waits whenever its SRAM is being written, about
+one cycle in eight, so the eviction rate is 75% to 100% of the row rate.
+This case lies outside the throughput requirement, whose hot set fits the
+buffer.
+
 Top
 ---
 
@@ -236,6 +274,22 @@ drain        the aggregator pulses ``ctl_query_done``; ``ctl_drain`` is sent
              to every bank on entry
 clear        every bank reports idle again; ``ctl_clear`` is sent on entry
 ===========  ==================================================================
+
+The ingress keeps a buffer of three rows, so a registered ``row_ready``
+never throttles the rate. The row with the last bit clears ``row_ready``
+in the same cycle, so no row of the next query follows it. The four banks
+share one set of ``in_`` data registers, each with its own ``in_valid``.
+The wait phase counts rows accepted at the pins minus aggregator credits,
+so rows still in the ingress buffer count as in flight. Partition idle
+signals are ignored for 7 cycles after reset and after ``ctl_clear``,
+which covers their latency. The merge stages are registered 2:1 selects
+with a side bit, because a grant never gives two banks a word in the same
+cycle. The output stage counts its head register as one of the
+``OUT_STAGE_DEPTH`` entries and pulses ``out_credit`` when a word leaves at
+the pins. Output bits 255:209 are zero in every word and are tied at the
+pins. The top registers its core reset once for each region (west strip,
+spine, east strip and register port) and once for each partition, so that
+no reset net spans the die.
 
 The register port front end passes each access to the core as a request
 toggle with address, write flag and data held stable in ``csr_clk``
@@ -269,3 +323,85 @@ Full scan uses ``SDFHx*`` flops. Chains never mix clocks. Clock gates are
 ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``. The scan ports
 are in the RTL of every level, with ``scan_out`` tied low until the layout
 flow stitches the chains.
+
+Sizes and margins
+-----------------
+
+The buffers across level boundaries are sized for their round trip, counted
+in registers from a send to the next send that its credit allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Loop
+     - Registers on the loop
+     - Depth
+   * - bank input FIFO
+     - 5
+     - dispatch, bank port, FIFO pop, credit, top port
+     - 6
+   * - merge to aggregator input
+     - 9
+     - grant, bank port, ``ret_``, two merge stages, aggregator port, FIFO pop, credit, top port
+     - 12
+   * - aggregator to output stage
+     - 5
+     - aggregator port, top port, head transfer, credit, aggregator port
+     - 6
+   * - bank output FIFO
+     - 4
+     - inside the bank, against its own pipeline
+     - 8
+
+The aggregator input FIFO holds 12 words. The final revision adds a third
+merge level for the key cache, which lengthens that loop to 10, and the
+aggregator's database does not change then, so the base revision already
+carries the margin.
+
+Every partition port is one flop to one flop across a channel of at most
+12 um. At SS the top's flop and output inverter take about 155 ps, a
+repeater and the channel about 30 ps and the setup 27 ps, so an input pin
+needs about 185 ps outside the partition and an output pin about 57 ps.
+Each partition's constraints give 500 ps outside and 750 ps inside, which
+leaves the top over 300 ps for the offset between its clock and the
+partition's mean arrival.
+
+The chain counts follow from the flops of each level at 600 flops a chain
+at most: 8 chains for a bank of 4,257 flops (longest 533), 20 for the
+aggregator's 9,880 (longest 494) and 12 for the top's 4,573 (11 on
+``clk``, 1 on ``csr_clk``). The top has 64 scan ports.
+
+``COMBINE_DEPTH`` is 16. The first synthesis gave these cells, and the
+depth was then chosen for the planned 107,000 placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First synthesis
+     - Synthesis at depth 16
+     - Placed (place-1)
+   * - trie_bank
+     - 13,883
+     - 13,870
+     - 15,420 (four times)
+   * - aggregator
+     - 35,233 (no clock gating)
+     - 18,920 (15,428 at depth 8, 27,115 at depth 32)
+     - 21,236
+   * - gbe_top
+     - 11,541
+     - 10,801
+     - 22,527
+   * - total
+     - 
+     - 
+     - 105,443
+
+Depth 16 gives 105,443 placed cells, nearest to the plan. The top's placed
+count is over its plan because of repeaters on the pass stream and the long
+top-level nets (see the run records). The outlines are set at RTL freeze
+from the scan-inserted netlists at 52% in the banks and 50% in the
+aggregator: the layout flow's own document gives the derivation and the
+current figures.
