@@ -64,7 +64,7 @@ First review
      - A count that wraps to 0 makes a full accumulator look empty and loses the max.
      - medium
      - No empty marker. The max starts at -2^31 and the count saturates.
-     - Run back_to_back with all-negative B. A formal property on the update unit is planned, not written yet.
+     - Formal proof of both update functions (``make formal``, saturation, wrap and signed max for every value). Run back_to_back with all-negative B.
    * - R10
      - A spilled row was said to leave unchanged, although the ingress masks it.
      - medium

@@ -1,0 +1,88 @@
+Integration notes
+=================
+
+Songkhla-GBE is delivered as one hardened block, ``gbe_top``, which holds
+four ``trie_bank`` partitions and one ``aggregator`` partition as hardened
+macros. You place it in the query offload processor as one of eight engines.
+This note tells you what the block needs from the chip and what it gives.
+The ports, registers and resets are specified in the interface document,
+and the floorplan and timing plan in the implementation plan.
+
+Views
+-----
+
+``make handoff`` builds every view of every level from a clean checkout
+into ``build/handoff/<level>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - ``<level>.gds``
+     - layout, with the partitions' layouts merged at the top
+   * - ``<level>.lef``
+     - abstract with pins and obstructions on the level's layers
+   * - ``<level>_slow.lib``, ``<level>_fast.lib``
+     - timing views at SS and FF, each written in its own session
+   * - ``<level>.v``
+     - final netlist with scan
+   * - ``<level>_<corner>.spef``
+     - parasitics at each corner
+   * - ``<level>.<mode>.sdc``
+     - constraints of the functional and shift modes
+
+The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram_256x128``. They
+have only a typical timing view, so every figure that depends on them is an
+estimate, and the constraints derate them by 10%. They have no layout of
+their own, and the GDS holds them as empty cells that you replace with the
+real memories.
+
+Edges and budgets
+-----------------
+
+The block's pins lie on the faces that the data flow gives them: rows, the
+clock and its reset on the west face, results on the east face, the
+register port and the pass stream's exit on the north face, and the pass
+stream's entry and the scan ports on the south face. The budgets outside
+the block are those of the interface document, counted from the mean clock
+arrival at the block's registers. ``row_ready`` and ``out_ready`` are
+registered next to their pins, so you can drive and sample them across the
+full budget.
+
+The filter engine's stream passes through exactly two register stages on
+``clk`` in each direction, with no reset. Its credit count therefore needs
+no change when the block is reset.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) enters at the middle of the west face and ``csr_clk``
+(20 ns, asynchronous) at the north face. In shift mode both run at 10 ns
+from the tester, with ``scan_en`` high. Hold ``test_mode`` low in functional
+use: it makes both resets bypass their synchronizers.
+
+``rst_n`` and ``csr_rst_n`` may be asserted and released at any time. Each
+must stay low for its minimum length (interface document, section Resets).
+The block clears its memories for about 260 cycles after ``rst_n`` rises,
+with ``row_ready`` low.
+
+Power
+-----
+
+The supply pins of the top are its M9 straps. M8 and M9 carry the top's
+grid, which reaches the partitions' M6 straps through M7 via stacks at a
+regular pitch, also under the pass band. The static drop is shared out as
+1.0% inside each partition and 2.0% in the top, 3% per rail in all, with
+the bumps modelled as pad areas on the M9 straps.
+
+Scan
+----
+
+The block has 64 chains of at most 600 flops. Chains 0 to 10 hold the top's
+``clk`` flops, chain 11 its ``csr_clk`` flops, chains 12 to 43 the four
+banks (eight each, ``u_bank0`` first) and chains 44 to 63 the aggregator.
+Every chain inverts at each flop, because the ASAP7 scan flop has only an
+inverted output, so the data at ``scan_out[k]`` is the data at
+``scan_in[k]`` inverted once per flop of the chain. The chain order is
+written by the layout flow into each level's reports.
