@@ -99,6 +99,252 @@
     report_row_rate();
   endtask
 
+  // Combining buffer order
+  // The testbench follows the entries' ages only from a core reset and only
+  // for rows of one bank, because rows of several banks can reach the
+  // aggregator in another order than they were sent.
+  logic [CODE_W-1:0] buffer_code [COMBINE_DEPTH];
+  bit buffer_valid [COMBINE_DEPTH];
+  int buffer_age [COMBINE_DEPTH];
+
+  function automatic void track_reset();
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      buffer_valid[i] = 0;
+      buffer_age[i] = i;
+    end
+  endfunction
+
+  function automatic void track_flush();
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      buffer_valid[i] = 0;
+    end
+  endfunction
+
+  // Entry of a given age, 0 the newest
+  function automatic int track_entry(input int age);
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      if (buffer_age[i] == age) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Apply one update and report its entry and any victim
+  function automatic int track_update(input logic [CODE_W-1:0] code, output bit evicted,
+                                      output logic [CODE_W-1:0] victim);
+    int chosen;
+    int chosen_age;
+    chosen = -1;
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      if (buffer_valid[i] && buffer_code[i] == code) begin
+        chosen = i;
+      end
+    end
+    evicted = 0;
+    victim = '0;
+    if (chosen < 0) begin
+      chosen = track_entry(COMBINE_DEPTH - 1);
+      evicted = buffer_valid[chosen];
+      victim = buffer_code[chosen];
+      buffer_valid[chosen] = 1;
+      buffer_code[chosen] = code;
+    end
+    chosen_age = buffer_age[chosen];
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      if (i == chosen) begin
+        buffer_age[i] = 0;
+      end else if (buffer_age[i] < chosen_age) begin
+        buffer_age[i]++;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Code that a key of length 8 gets in the query so far
+  function automatic logic [CODE_W-1:0] code_of(input logic [KEY_W-1:0] key);
+    outcome_t outcome;
+    outcome = planner.walk(key, 8, 0);
+    return outcome.code;
+  endfunction
+
+  // Find a new key of one bank with its accumulator in a chosen SRAM (-1 for
+  // any), outside another (-1 for none) and below a level 4 bucket
+  function automatic logic [KEY_W-1:0] pick_key(input logic [BANK_W-1:0] bank, input int sram, input int avoid,
+                                                input int bucket_limit);
+    logic [KEY_W-1:0] key;
+    outcome_t outcome;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      key = random_key(8);
+      outcome = planner.walk(key, 8, 0);
+      if (!outcome.spill && outcome.bank == bank && int'(outcome.code[8:1]) < bucket_limit &&
+          (sram < 0 || int'(outcome.code[3:1]) == sram) && int'(outcome.code[3:1]) != avoid) begin
+        return key;
+      end
+    end
+    fail($sformatf("no key found in bank %0d for SRAM %0d", bank, sram));
+    return key;
+  endfunction
+
+  // Send one row of a group and follow the buffer
+  function automatic int replay_row(input logic [KEY_W-1:0] key, input bit last, output bit evicted,
+                                    output logic [CODE_W-1:0] victim);
+    logic [CODE_W-1:0] code;
+    code = code_of(key);
+    send_row(random_row(key, 8, last));
+    return track_update(code, evicted, victim);
+  endfunction
+
+  // Check that a row evicted the intended group
+  function automatic void expect_victim(input string role, input bit evicted, input logic [CODE_W-1:0] victim,
+                                        input bit expected_evicted, input logic [CODE_W-1:0] expected);
+    if (evicted != expected_evicted || (expected_evicted && victim != expected)) begin
+      fail($sformatf("stimulus: %s evicted %0d code %03h, intended %0d code %03h", role, evicted, victim,
+                     expected_evicted, expected));
+    end
+  endfunction
+
+  // Rotating set in one SRAM
+  // Each row of a set of COMBINE_DEPTH + 1 groups evicts the group sent
+  // COMBINE_DEPTH rows before. All victims share one SRAM, so the queue head
+  // waits on every write and the eviction queue fills up.
+  logic [KEY_W-1:0] ring [$];
+  int ring_next;
+
+  function automatic void start_ring(input logic [BANK_W-1:0] bank, input int sram);
+    bit evicted;
+    logic [CODE_W-1:0] victim;
+    ring.delete();
+    ring_next = 0;
+    for (int i = 0; i <= COMBINE_DEPTH; i++) begin
+      ring.push_back(pick_key(bank, sram, -1, 256));
+      void'(replay_row(ring[i], 0, evicted, victim));
+    end
+  endfunction
+
+  function automatic int send_ring_row(output bit evicted, output logic [CODE_W-1:0] victim);
+    int entry;
+    entry = replay_row(ring[ring_next], 0, evicted, victim);
+    ring_next = (ring_next + 1) % ring.size();
+    return entry;
+  endfunction
+
+  // Flush rule: one row of group a, counted once
+  task automatic replay_flush_rule(input logic [BANK_W-1:0] bank, input int query);
+    logic [KEY_W-1:0] key_a;
+    bit evicted;
+    logic [CODE_W-1:0] victim;
+    int entry;
+
+    planner = new();
+    key_a = pick_key(bank, -1, -1, 4);
+    entry = replay_row(key_a, 1, evicted, victim);
+    $display("Flush rule case: one row of group a (code %03h, entry %0d), result count 1", code_of(key_a), entry);
+    wait_rows_sent(2000);
+    wait_queries(query, 20000);
+    track_flush();
+  endtask
+
+  // Early drain: rows a, c, b with a and c in one SRAM and b evicting a
+  task automatic replay_early_drain(input logic [BANK_W-1:0] bank, input int query);
+    logic [KEY_W-1:0] key_a;
+    logic [KEY_W-1:0] key_b;
+    logic [KEY_W-1:0] key_c;
+    logic [CODE_W-1:0] code_a;
+    bit evicted;
+    logic [CODE_W-1:0] victim;
+    int sram;
+
+    // Fill the eviction queue
+    planner = new();
+    sram = $urandom_range(7);
+    start_ring(bank, sram);
+    for (int i = 0; i < 2 * COMBINE_DEPTH; i++) begin
+      void'(send_ring_row(evicted, victim));
+    end
+
+    // Take a and c from low level 4 buckets, so the drain reaches them first
+    key_a = pick_key(bank, sram, -1, 32);
+    code_a = code_of(key_a);
+    void'(replay_row(key_a, 0, evicted, victim));
+    key_c = pick_key(bank, sram, -1, 32);
+    void'(replay_row(key_c, 0, evicted, victim));
+
+    // Age a behind the ring
+    for (int i = 0; i < COMBINE_DEPTH - 2; i++) begin
+      void'(send_ring_row(evicted, victim));
+    end
+    key_b = pick_key(bank, -1, sram, 256);
+    $display("Early drain case: rows a, c, b in SRAM %0d (codes %03h, %03h, %03h), b last and evicting a", sram,
+             code_a, code_of(key_c), code_of(key_b));
+    void'(replay_row(key_b, 1, evicted, victim));
+    expect_victim("row b", evicted, victim, 1, code_a);
+    wait_rows_sent(4000);
+    wait_queries(query, 20000);
+    track_flush();
+  endtask
+
+  // In-flight wait: c evicts b, the last row b returns, and the flush evicts b
+  // again right behind it in the queue
+  task automatic replay_in_flight_wait(input logic [BANK_W-1:0] bank, input int query);
+    logic [KEY_W-1:0] key_a;
+    logic [KEY_W-1:0] key_b;
+    logic [KEY_W-1:0] key_c;
+    logic [KEY_W-1:0] key_y;
+    logic [CODE_W-1:0] code_b;
+    logic [CODE_W-1:0] code_y;
+    bit evicted;
+    logic [CODE_W-1:0] victim;
+    int sram;
+    int entry;
+
+    // Fill the eviction queue
+    planner = new();
+    sram = $urandom_range(7);
+    start_ring(bank, sram);
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      void'(send_ring_row(evicted, victim));
+    end
+
+    // Rotate until entry 1 is the oldest and entry 0 the next
+    for (int i = 0; i < COMBINE_DEPTH && !(track_entry(COMBINE_DEPTH - 1) == 1 && track_entry(COMBINE_DEPTH - 2) == 0);
+         i++) begin
+      void'(send_ring_row(evicted, victim));
+    end
+
+    // Put b in entry 1 and y in entry 0, both outside the ring's SRAM
+    // The last row b later takes entry 0 again, which the flush walks first,
+    // so its second partial lands in the queue right behind the first.
+    key_b = pick_key(bank, -1, sram, 256);
+    code_b = code_of(key_b);
+    entry = replay_row(key_b, 0, evicted, victim);
+    key_y = pick_key(bank, -1, sram, 256);
+    code_y = code_of(key_y);
+    entry = replay_row(key_y, 0, evicted, victim);
+    if (entry != 0) begin
+      fail($sformatf("stimulus: y took entry %0d", entry));
+    end
+
+    // Age b and y behind the ring, touching a last
+    for (int i = 0; i < COMBINE_DEPTH - 2; i++) begin
+      void'(send_ring_row(evicted, victim));
+    end
+    key_a = ring[(ring_next + ring.size() - 1) % ring.size()];
+    void'(replay_row(key_a, 0, evicted, victim));
+    expect_victim("row a", evicted, victim, 0, '0);
+
+    key_c = pick_key(bank, -1, sram, 256);
+    $display("In-flight wait case: rows a, b, a, c, b behind %0d ring rows in SRAM %0d, b (code %03h) counted twice",
+             COMBINE_DEPTH - 2, sram, code_b);
+    void'(replay_row(key_c, 0, evicted, victim));
+    expect_victim("row c", evicted, victim, 1, code_b);
+    void'(replay_row(key_b, 1, evicted, victim));
+    expect_victim("last row b", evicted, victim, 1, code_y);
+    wait_rows_sent(4000);
+    wait_queries(query, 20000);
+    track_flush();
+  endtask
+
   // Back-to-back updates, a-x-a, victims needed next, negative and wrapping measures
   task automatic test_back_to_back();
     logic [KEY_W-1:0] group_key;
@@ -106,8 +352,15 @@
     logic [KEY_W-1:0] fresh_a;
     logic [KEY_W-1:0] fresh_x;
 
+    // Protocol model cases, from the reset state of the buffer
+    track_reset();
+    replay_flush_rule(BANK_W'($urandom), 1);
+    replay_early_drain(BANK_W'($urandom), 2);
+    replay_in_flight_wait(BANK_W'($urandom), 3);
+    planner = null;
+
     // Same group on consecutive cycles with wrapping sums and negative maxima
-    $display("Query 1: one group back to back, a-x-a, rotation over %0d groups", COMBINE_DEPTH + 1);
+    $display("Query 4: one group back to back, a-x-a, rotation over %0d groups", COMBINE_DEPTH + 1);
     group_key = random_key(8);
     for (int i = 0; i < 300; i++) begin
       send_row(make_row(group_key, 8, {1'b1, 31'($urandom), $urandom}, {1'b1, 31'($urandom)}, 0));
@@ -135,10 +388,10 @@
     end
     send_row(random_row(keys[0], 7, 1));
     wait_rows_sent(20000);
-    wait_queries(1, 20000);
+    wait_queries(4, 20000);
 
     // Groups whose B never rises above -2^31, and sums that wrap
-    $display("Query 2: all-negative B and wrapping sums");
+    $display("Query 5: all-negative B and wrapping sums");
     keys.delete();
     for (int i = 0; i < 8; i++) begin
       keys.push_back(random_key(5));
@@ -150,7 +403,7 @@
                         (pick < 2) ? 32'h8000_0000 : {1'b1, 31'($urandom)}, i == 399));
     end
     wait_rows_sent(20000);
-    wait_queries(2, 20000);
+    wait_queries(5, 20000);
   endtask
 
   // Find a key whose chunk at a level lands in a bucket of a bank
@@ -259,6 +512,19 @@
     send_row(random_row(sibling, 8, 0));
   endtask
 
+  // Bypass: one new key three times back to back on an empty trie
+  task automatic replay_bypass(input int query);
+    logic [KEY_W-1:0] key;
+    key = random_key(8);
+    $display("Bypass case: key %016h three times back to back into bank %0d, one group of count 3", key,
+             bank_hash(key, 8));
+    for (int i = 0; i < 3; i++) begin
+      send_row(random_row(key, 8, i == 2));
+    end
+    wait_rows_sent(2000);
+    wait_queries(query, 20000);
+  endtask
+
   // Bucket overflow, masking and lengths above 8
   task automatic test_spills();
     logic [KEY_W-1:0] key;
@@ -303,6 +569,7 @@
     wait_rows_sent(20000);
     wait_queries(2, 20000);
     planner = null;
+    replay_bypass(3);
   endtask
 
   // Over a thousand groups, drained, then a fresh query
