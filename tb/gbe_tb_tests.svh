@@ -85,6 +85,12 @@
     rate_on = 0;
     wait_queries(1, 20000);
     report_row_rate();
+    if (!rotating) begin
+      // Mark the end of the sustained query, which bounds the power window
+      $display("FIGURE sustained_end_ns %0d", longint'($realtime));
+      stress_banks(2);
+      run_spill_query(3);
+    end
   endtask
 
   // One hot group
@@ -510,6 +516,232 @@
     send_row(random_row(sibling, 8, 0));
     send_row(random_row(stray, 8, 0));
     send_row(random_row(sibling, 8, 0));
+  endtask
+
+  // Random key of one bank, masked to its length
+  function automatic logic [KEY_W-1:0] bank_key(input logic [BANK_W-1:0] bank, input logic [LEN_W-1:0] length);
+    logic [KEY_W-1:0] key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = (length > 8) ? {$urandom, $urandom} : random_key(length);
+      if (bank_hash(key, length) == bank) begin
+        return key;
+      end
+    end
+    fail($sformatf("stimulus: no key of length %0d found for bank %0d", length, bank));
+    return key;
+  endfunction
+
+  // Chunk of a key at a level (1 to 4)
+  function automatic logic [CHUNK_W-1:0] chunk_of(input logic [KEY_W-1:0] key, input int level);
+    return key[(level-1)*CHUNK_W +: CHUNK_W];
+  endfunction
+
+  // Aim the chunk of a level at a bucket, for a key of any length
+  function automatic bit aim_length_key(input logic [KEY_W-1:0] base, input logic [LEN_W-1:0] length,
+                                        input int level, input logic [NODE_W-1:0] parent,
+                                        input logic [BUCKET_W-1:0] bucket, input logic [BANK_W-1:0] bank,
+                                        output logic [KEY_W-1:0] key);
+    logic [CHUNK_W-1:0] chunk;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      key = base;
+      for (int deeper = level; deeper < LEVELS; deeper++) begin
+        key[deeper*CHUNK_W +: CHUNK_W] = CHUNK_W'($urandom);
+      end
+      chunk[15:8] = 8'($urandom);
+      chunk[7:0] = bucket ^ level_hash(level, parent, {chunk[15:8], 8'h00});
+      key[(level-1)*CHUNK_W +: CHUNK_W] = chunk;
+      key = mask_key(key, length);
+      if (chunk_of(key, level) == chunk && chunk != chunk_of(base, level) &&
+          bank_hash(key, length) == bank) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Fill an empty bucket at a level and return a third key that spills there
+  // The second key takes way 1, which at level 4 is written only into a
+  // bucket that already holds a leaf.
+  task automatic fill_bucket(input logic [BANK_W-1:0] bank, input int level, input logic [LEN_W-1:0] length,
+                             output logic [KEY_W-1:0] keys [3]);
+    outcome_t outcome;
+    logic [NODE_W-1:0] parent;
+    logic [BUCKET_W-1:0] bucket;
+    bit found;
+
+    // Pick a first key whose bucket is still empty
+    found = 0;
+    for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+      keys[0] = bank_key(bank, length);
+      outcome = planner.walk(keys[0], length, 0);
+      bucket = outcome.path_bucket[level-1];
+      found = !outcome.spill && !planner.entry_valid[bank][level-1][bucket][0] &&
+              !planner.entry_valid[bank][level-1][bucket][1];
+    end
+    parent = (level == 1) ? NODE_W'(length) : {outcome.path_bucket[level-2], outcome.path_way[level-2]};
+    found &= aim_length_key(keys[0], length, level, parent, bucket, bank, keys[1]);
+    keys[2] = keys[1];
+    for (int attempt = 0; attempt < 20 && chunk_of(keys[2], level) == chunk_of(keys[1], level); attempt++) begin
+      found &= aim_length_key(keys[0], length, level, parent, bucket, bank, keys[2]);
+    end
+    if (!found || chunk_of(keys[2], level) == chunk_of(keys[1], level)) begin
+      fail($sformatf("stimulus: no keys of length %0d fill a level %0d bucket of bank %0d", length, level, bank));
+      return;
+    end
+
+    // Send the two that fill it and check the third
+    send_row(random_row(keys[0], length, 0));
+    send_row(random_row(keys[1], length, 0));
+    outcome = planner.walk(keys[1], length, 0);
+    if (outcome.path_way[level-1] != 1'b1) begin
+      fail($sformatf("stimulus: second key not in way 1 at level %0d", level));
+    end
+    outcome = planner.walk(keys[2], length, 0);
+    if (!outcome.spill || outcome.level != 3'(level)) begin
+      fail($sformatf("stimulus: third key of length %0d does not spill at level %0d", length, level));
+    end
+  endtask
+
+  // Key that follows a stored key down to a level and writes a new entry there
+  function automatic logic [KEY_W-1:0] branch_key(input logic [KEY_W-1:0] stored, input logic [BANK_W-1:0] bank,
+                                                  input int level);
+    logic [KEY_W-1:0] key;
+    outcome_t outcome;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = stored;
+      for (int deeper = level - 1; deeper < LEVELS; deeper++) begin
+        key[deeper*CHUNK_W +: CHUNK_W] = CHUNK_W'($urandom);
+      end
+      outcome = planner.walk(key, 8, 0);
+      if (bank_hash(key, 8) == bank && !outcome.spill &&
+          !planner.entry_valid[bank][level-1][outcome.path_bucket[level-1]][outcome.path_way[level-1]]) begin
+        return key;
+      end
+    end
+    fail($sformatf("stimulus: no key branches at level %0d of bank %0d", level, bank));
+    return key;
+  endfunction
+
+  // Send a row that spills on its length
+  function automatic void send_long_row(input logic [BANK_W-1:0] bank, input logic [LEN_W-1:0] length);
+    send_row(random_row(bank_key(bank, length), length, 0));
+  endfunction
+
+  // Spills, stalls and way 1 leaves in one bank
+  task automatic stress_bank(input logic [BANK_W-1:0] bank);
+    logic [KEY_W-1:0] spilled [LEVELS+1];
+    logic [LEN_W-1:0] spilled_length [LEVELS+1];
+    logic [KEY_W-1:0] keys [3];
+    logic [KEY_W-1:0] hot [$];
+    logic [LEN_W-1:0] hot_length [$];
+    logic [LEN_W-1:0] fill_length [LEVELS];
+    int pick;
+
+    // Seed groups of every length from 1 to 8
+    for (int length = 1; length <= 8; length++) begin
+      hot_length.push_back(LEN_W'(length));
+      hot.push_back(bank_key(bank, LEN_W'(length)));
+      send_row(random_row(hot[length-1], LEN_W'(length), 0));
+    end
+
+    // Fill one bucket at every level, then hit both ways again
+    fill_length = '{LEN_W'(3), LEN_W'(5), LEN_W'(7), LEN_W'(8)};
+    for (int level = 1; level <= LEVELS; level++) begin
+      fill_bucket(bank, level, fill_length[level-1], keys);
+      spilled[level] = keys[2];
+      spilled_length[level] = fill_length[level-1];
+      send_row(random_row(keys[2], fill_length[level-1], 0));
+      send_row(random_row(keys[1], fill_length[level-1], 0));
+      send_row(random_row(keys[0], fill_length[level-1], 0));
+      hot.push_back(keys[1]);
+      hot_length.push_back(fill_length[level-1]);
+    end
+
+    // Send spills of every level back to back, so the bank pops on consecutive cycles
+    for (int round = 0; round < 4; round++) begin
+      send_long_row(bank, LEN_W'(9 + 2 * round));
+      for (int level = 1; level <= LEVELS; level++) begin
+        send_row(random_row(spilled[level], spilled_length[level], 0));
+      end
+      send_long_row(bank, LEN_W'(10 + 2 * (round % 3)));
+    end
+
+    // Branch off a stored key at each level, so that level writes while the rows behind wait
+    for (int round = 0; round < 3; round++) begin
+      for (int level = 1; level <= LEVELS; level++) begin
+        send_row(random_row(branch_key(hot[7], bank, level), 8, 0));
+        send_long_row(bank, LEN_W'($urandom_range(15, 9)));
+        pick = $urandom_range(hot.size() - 1);
+        send_row(random_row(hot[pick], hot_length[pick], 0));
+        send_long_row(bank, LEN_W'($urandom_range(15, 9)));
+        send_row(random_row(spilled[level], spilled_length[level], 0));
+      end
+    end
+    wait_rows_sent(20000);
+
+    // Hold out_ready low until the bank is full, then release it
+    $display("Bank %0d held behind out_ready", bank);
+    out_hold_low = 1;
+    for (int i = 0; i < 120; i++) begin
+      pick = $urandom_range(5);
+      if (pick == 0) begin
+        send_long_row(bank, LEN_W'($urandom_range(15, 9)));
+      end else if (pick == 1) begin
+        send_row(random_row(bank_key(bank, 8), 8, 0));
+      end else if (pick == 2) begin
+        send_row(random_row(spilled[1 + i % LEVELS], spilled_length[1 + i % LEVELS], 0));
+      end else begin
+        pick = $urandom_range(hot.size() - 1);
+        send_row(random_row(hot[pick], hot_length[pick], 0));
+      end
+    end
+    wait_cycles(300 + $urandom_range(7));
+    out_hold_low = 0;
+    wait_rows_sent(20000);
+  endtask
+
+  // Bank stress query
+  task automatic stress_banks(input int query);
+    logic [KEY_W-1:0] rotation [$];
+    int sram;
+
+    planner = new();
+    $display("Second query: spills, stalls and way 1 leaves in every bank");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stress_bank(BANK_W'(bank));
+    end
+
+    // Rotate groups that share one accumulator SRAM, so the eviction queue fills
+    sram = $urandom_range(7);
+    $display("Rotating %0d groups of SRAM %0d", COMBINE_DEPTH + 1, sram);
+    for (int i = 0; i <= COMBINE_DEPTH; i++) begin
+      rotation.push_back(pick_key(BANK_W'(i), sram, -1, 256));
+      send_row(random_row(rotation[i], 8, 0));
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (rotation[i]) begin
+        send_row(random_row(rotation[i], 8, 0));
+      end
+    end
+    send_row(random_row(random_key(8), 8, 1));
+    wait_rows_sent(20000);
+    for (int level = 0; level <= LEVELS; level++) begin
+      $display("Expecting %0d spills at level %0d", queries[0].level_spills[level], level);
+    end
+    wait_queries(query, 40000);
+    planner = null;
+  endtask
+
+  // Query of length spills alone, which leaves the combining buffer empty at the flush
+  task automatic run_spill_query(input int query);
+    logic [LEN_W-1:0] length;
+    $display("Third query: length spills alone");
+    for (int i = 0; i < 24; i++) begin
+      length = LEN_W'($urandom_range(15, 9));
+      send_row(make_row({$urandom, $urandom}, length, {$urandom, $urandom}, $urandom, i == 23));
+    end
+    wait_rows_sent(20000);
+    wait_queries(query, 20000);
   endtask
 
   // Bypass: one new key three times back to back on an empty trie
