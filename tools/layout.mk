@@ -61,3 +61,65 @@ ci-place:
 
 .PHONY: FORCE
 FORCE:
+
+# Partitions from placement to the clock tree, routing, GDS and hand-off views.
+# Both can run side by side, 4 threads each, pinned so that runs repeat.
+ROUTE_THREADS := 4
+TREE_LIMITS := -max_skew 25 -max_slew 45
+orfs_route = $(call orfs,$(1),NUM_CORES=$(ROUTE_THREADS) TREE_LIMITS="$(TREE_LIMITS)" $(2))
+stage_report = $(call orfs_route,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2))
+final_of = build/$(1)/final
+$(foreach level,$(PARTITIONS),$(eval cts-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),cts) && $$(call stage_report,$(level),4_cts)))
+$(foreach level,$(PARTITIONS),$(eval grt-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),grt) && $$(call stage_report,$(level),5_1_grt)))
+$(foreach level,$(PARTITIONS),$(eval route-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),route) && $$(call stage_report,$(level),5_route)))
+$(foreach level,$(PARTITIONS),$(eval gds-$(level): route-$(level) ; $$(call orfs_route,$(level),finish) && mkdir -p $(call final_of,$(level)) \
+  && cp $(call results_of,$(level))/6_final.def $(call final_of,$(level))/$(level).def \
+  && cp $(call results_of,$(level))/6_final.gds $(call final_of,$(level))/$(level).gds && echo "gds-$(level): $(call final_of,$(level))/$(level).gds"))
+typical_libs = '$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
+$(foreach level,$(PARTITIONS),$(eval typical-view-$(level): ; $$(call orfs_route,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$(typical_libs))))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): gds-$(level) abstract-$(level) ; $$(MAKE) --no-print-directory typical-view-$(level) && cp $(call final_of,$(level))/$(level).gds build/$(level)/blocks/$(level).gds && echo "views-$(level): build/$(level)/blocks"))
+
+# Feed points of the partitions' IR runs, read from the top's grid
+feed_dir := build/gbe_top/feed_points
+feed-points:
+	TOP_DB=$(call results_of,gbe_top)/2_floorplan.odb FEED_DIR=$(abspath $(feed_dir)) $(LAYOUT_EXE) -exit -no_init $(FLOW_DIR)/common/feed_points.tcl
+	$(foreach level,$(PARTITIONS),python3 scripts/power_sources.py $(feed_dir)/$(level).tsv signoff/$(level).toml &&) true
+
+# The top from placement to the clock tree, routing and GDS, on 6 pinned threads
+TOP_THREADS := 6
+TOP_CPUS := 0-5
+TOP_HOOKS := PRE_CTS_TCL=$(abspath tools/hooks/noise_cures_off.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hooks/long_nets_high.tcl)
+orfs_top = taskset -c $(TOP_CPUS) $(call orfs,gbe_top,NUM_CORES=$(TOP_THREADS) $(TOP_HOOKS) $(1))
+top_report = $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1))
+.PHONY: cts-gbe_top grt-gbe_top route-gbe_top gds-gbe_top bumps-gbe_top eco-gbe_top
+cts-gbe_top:
+	$(call stage_inputs,gbe_top) && $(call orfs_top,cts) && $(call top_report,4_cts)
+grt-gbe_top:
+	$(call stage_inputs,gbe_top) && $(call orfs_top,grt) && $(call top_report,5_1_grt)
+route-gbe_top:
+	$(call stage_inputs,gbe_top) && $(call orfs_top,route) && $(call top_report,5_route)
+gds-gbe_top: route-gbe_top
+	$(call orfs_top,finish)
+	mkdir -p build/gbe_top/final
+	cp $(call results_of,gbe_top)/6_final.def $(call results_of,gbe_top)/6_final.gds build/gbe_top/final/
+	mv build/gbe_top/final/6_final.def build/gbe_top/final/gbe_top.def
+	mv build/gbe_top/final/6_final.gds build/gbe_top/final/gbe_top.gds
+	@echo "gds-gbe_top: build/gbe_top/final/gbe_top.gds"
+
+# Bump feed points of the top's IR check, from its M9 straps
+bumps-gbe_top:
+	TOP_DB=$(call results_of,gbe_top)/2_floorplan.odb SIGNOFF_CONFIG=signoff/gbe_top.toml $(LAYOUT_EXE) -exit -no_init $(FLOW_DIR)/gbe_top/bumps.tcl
+
+# Timing ECO on the routed top, keeping the router's database as it was
+eco-gbe_top:
+	cp $(call results_of,gbe_top)/5_route.odb $(call results_of,gbe_top)/5_route_pre_eco.odb
+	cp $(call results_of,gbe_top)/5_route.sdc $(call results_of,gbe_top)/5_route_pre_eco.sdc
+	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_SDC=gbe_top.shift.sdc ECO_HOLD_MARGIN=15)
+	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func ECO_SDC=5_route.sdc ECO_HOLD_MARGIN=30)
+	$(call top_report,5_route)
+
+# Draw the routed top's M7 wires with the open GUI
+doc/images/gbe_top_route.png: FORCE
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath build/gbe_top/final/gbe_top.def) IMAGE=$(abspath $@) RESOLUTION=0.4 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEFS="$(wildcard build/gbe_top/blocks/*.lef)" \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/gbe_top/draw_route.tcl

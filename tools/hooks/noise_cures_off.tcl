@@ -1,0 +1,7 @@
+# Repair to sign-off limits only
+
+# Turn off the router's own cures against switching neighbours, which no
+# sign-off limit asks for. At the top they put 16,598 buffers on nets over the
+# partitions after global routing and left the spine overflowing. The setting
+# is kept in the database, so later stages inherit it.
+set_signoff_parts -noise_cures 0
