@@ -34,3 +34,36 @@ targets:
 # Protocol models, outside CI
 model:
 	model/protocol/run_models.sh
+
+# Flat timing across the levels, on the sign-off runs' netlists and parasitics
+.PHONY: flat-timing
+flat-timing:
+	scripts/flat_timing.sh
+
+# Small picture of the routed top for the README
+doc/images/gbe_top_small.png: doc/images/gbe_top_route.png
+	convert $< -resize 640x $@
+
+# Every level to GDS, the sign-off command on each, partitions first, then
+# the project's own checks. Each step runs even when an earlier one failed,
+# and the target fails if any did.
+SIGNOFF_LEVELS := trie_bank aggregator gbe_top
+.PHONY: signoff layouts own-checks
+layouts:
+	$(MAKE) --no-print-directory views-trie_bank views-aggregator
+	$(MAKE) --no-print-directory gds-gbe_top
+signoff: layouts
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "sign-off of $$level"; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+own-checks: scan-check xcheck formal targets flat-timing
+
+# Hand-off views of every level
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: layouts
+	scripts/handoff.sh $(HANDOFF)

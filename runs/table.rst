@@ -45,3 +45,57 @@ this folder.
      - not routed
      - not run
      - core 386.2 x 321.8 um
+   * - route-1
+     - trie_bank
+     - fill cells
+     - +169.4
+     - 0
+     - +7.3
+     - 0
+     - router 0, deck not run
+     - cells 2,786 um2
+   * - route-1
+     - aggregator
+     - fill cells
+     - +54.8
+     - 0
+     - +5.1
+     - 0
+     - router 0, deck not run
+     - cells 6,049 um2
+   * - route-2
+     - trie_bank
+     - GDS, whole sign-off run
+     - +343.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - cells 2,752 um2, 54.4%
+   * - route-2
+     - aggregator
+     - GDS, whole sign-off run
+     - +56.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - cells 5,748 um2, 54.1%
+   * - top-place-2
+     - gbe_top
+     - detailed placement
+     - -115.9
+     - -287.5
+     - -2.6
+     - 0 (trial route)
+     - not routed
+     - core 386.2 x 321.8 um, 14,434 cells, 2,568 um2
+   * - top-route-1
+     - gbe_top
+     - detailed route, GDS
+     - +81.3 (sign-off, SS)
+     - 0 (func)
+     - -10.5 (TT), -233.0 (shift, SS)
+     - 0
+     - 0 (router), drc not finished
+     - 23,398 cells, 3,470 um2

@@ -3,6 +3,7 @@
 export DESIGN_NAME = aggregator
 export DESIGN_NICKNAME = aggregator
 include $(FLOW_DIR)/common/asap7.mk
+include $(FLOW_DIR)/common/route.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

@@ -5,14 +5,21 @@ set level $::env(DESIGN_NAME)
 set views [file normalize $::env(WORK_HOME)/blocks]
 file mkdir $views
 
+# Take the routed design once it is newer than the placement, else the placed one
+set stage 3_place
+set final $::env(RESULTS_DIR)/6_final.odb
+if { [file exists $final] && [file mtime $final] >= [file mtime $::env(RESULTS_DIR)/3_place.odb] } {
+  set stage 6_final
+}
+
 # Load one corner only, so that each view keeps its own clock-to-output
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Drop the driving cells, which the model would add into every arc
-set source [open $::env(RESULTS_DIR)/3_place.sdc r]
+set source [open $::env(RESULTS_DIR)/$stage.sdc r]
 set sdc_text [read $source]
 close $source
 set filtered [file join $::env(OBJECTS_DIR) abstract_$corner.sdc]
@@ -25,7 +32,16 @@ foreach line [split $sdc_text "\n"] {
 close $sink
 read_sdc $filtered
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $stage eq "6_final" } {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(OBJECTS_DIR) ${stage}_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Leave the clock source latency to the top
 set_clock_latency -source 0 [all_clocks]
@@ -33,4 +49,4 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
-puts "Abstract: $views/${level}_$corner.lib"
+puts "Abstract: $views/${level}_$corner.lib from $stage"

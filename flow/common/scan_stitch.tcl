@@ -98,6 +98,33 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
   set band [expr {max(540, int(sqrt(3.0 * $core_area / [llength $flops])))}]
   set ordered [snake_order $flops $band]
   set chains [expr {$last - $first + 1}]
+
+  # Keep two flops a chain near the scan pins where the level gives their
+  # place, so that scan_in and scan_out do not cross the die in func mode
+  set near_ends {}
+  if { [info exists ::scan_end_point] && [llength $ordered] >= 4 * $chains } {
+    lassign $::scan_end_point point_x point_y
+    set ranked {}
+    foreach item $ordered {
+      lassign $item inst x y
+      if { $sync_pattern ne "" && [regexp -- $sync_pattern [$inst getName]] } {
+        continue
+      }
+      lappend ranked [list [expr {abs($x - $point_x) + abs($y - $point_y)}] $item]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {2 * $chains - 1}]] {
+      lappend near_ends [lindex $entry 1]
+    }
+    set near_insts [lmap item $near_ends { lindex $item 0 }]
+    set remaining {}
+    foreach item $ordered {
+      if { [lindex $item 0] ni $near_insts } {
+        lappend remaining $item
+      }
+    }
+    set ordered $remaining
+    set near_ends [snake_order $near_ends 540]
+  }
   set per_chain [expr {int(ceil(double([llength $ordered]) / $chains))}]
   # Stitch an overlong chain all the same, so that the layout goes on and the check reports it
   if { $per_chain > $max_length } {
@@ -123,6 +150,10 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
       }
       set tail [lindex $members $index]
       set members [concat [lreplace $members $index $index] [list $tail]]
+    }
+    if { $near_ends ne "" } {
+      set end_index [expr {2 * ($k - $first)}]
+      set members [concat [list [lindex $near_ends $end_index]] $members [list [lindex $near_ends [expr {$end_index + 1}]]]]
     }
 
     # Connect scan_in to the first flop

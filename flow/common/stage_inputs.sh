@@ -32,10 +32,19 @@ for file in "$(dirname "$sdc")"/*.sdc; do
 done
 
 # Hash the hooks and settings of each stage group
-floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk "$flow/$level"/* | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl)
+route_files="route.mk partition_rc.tcl cts_post.tcl"
+floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk "$flow/$level"/* | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl \
+  -e report_stage.tcl -e feed_points.tcl $(printf -- ' -e %s' $route_files))
 cat $floorplan_files | md5sum > "$results/.floorplan.new"
 cat "$flow/common/scan_stitch.tcl" "$flow/common/connect_supplies.tcl" | md5sum > "$results/.place.new"
-for group in floorplan:2_1_floorplan.odb place:3_1_place_gp_skip_io.odb; do
+groups="floorplan:2_1_floorplan.odb place:3_1_place_gp_skip_io.odb"
+
+# The clock tree and routing settings are hashed only for the levels that use them
+if grep -q 'common/route.mk' "$flow/$level/config.mk"; then
+  (cd "$flow/common" && cat $route_files) | md5sum > "$results/.cts.new"
+  groups="$groups cts:4_1_cts.odb"
+fi
+for group in $groups; do
   name=${group%%:*}
   update "$results/.$name.new" "$results/.$name.md5" "${group#*:}"
 done

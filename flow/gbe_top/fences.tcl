@@ -36,5 +36,22 @@ foreach {name box units} $fences {
       }
     }
   }
-  puts "Fence $name: $members cells of $units"
+
+  # Take in the inverters behind the stage's QN outputs. Left out, they drift
+  # into the spine and pull the whole pass stream and its repeaters with them.
+  set inverters 0
+  foreach inst [$region getRegionInsts] {
+    set output [$inst findITerm QN]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      set cell [$sink getInst]
+      if { [string match "INV*" [[$cell getMaster] getName]] && [$cell getRegion] eq "NULL" } {
+        $region addInst $cell
+        incr inverters
+      }
+    }
+  }
+  puts "Fence $name: $members cells of $units, $inverters inverters"
 }

@@ -22,8 +22,14 @@ set_io_pin_constraint -region left:[expr {$middle - 60}]-[expr {$middle + 60}] -
 # Put the output words at the middle of the east edge
 set_io_pin_constraint -region right:[expr {$middle - 60}]-[expr {$middle + 60}] -pin_names [get_ports {out_*}]
 
-# Put the pass outputs over the band and the register port west of it
-set_io_pin_constraint -region top:$band_x0-$band_x1 -pin_names [get_ports {pass_out_* pass_credit_in}]
+# Put each pass output straight over its input, so that every pass wire
+# runs up the band without a jog, and the register port west of the band
+set mirrored {pass_in_valid pass_out_valid pass_credit_out pass_credit_in}
+foreach port [get_ports {pass_in_data*}] {
+  set name [get_property $port name]
+  lappend mirrored $name [string map {pass_in_ pass_out_} $name]
+}
+set_io_pin_constraint -mirrored_pins $mirrored
 set_io_pin_constraint -region top:[expr {$band_x0 - 60}]-[expr {$band_x0 - 5}] -pin_names [get_ports {csr_*}]
 
 # Put the pass inputs under the band and the scan ports west of it

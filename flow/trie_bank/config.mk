@@ -3,6 +3,7 @@
 export DESIGN_NAME = trie_bank
 export DESIGN_NICKNAME = trie_bank
 include $(FLOW_DIR)/common/asap7.mk
+include $(FLOW_DIR)/common/route.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
