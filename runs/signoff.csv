@@ -1,5 +1,6 @@
 name,figure,value
 aggregator,bench_row_rate_pct,100
+aggregator,bench_sustained_end_ns,6416
 aggregator,cell_area_um2,5748.18
 aggregator,core_area_um2,31842.7
 aggregator,die_area_um2,33537.3
@@ -13,6 +14,7 @@ aggregator,synth_cells,18988
 aggregator,timed_endpoints,42348
 aggregator,wire_length_um,294547
 trie_bank,bench_row_rate_pct,99.95
+trie_bank,bench_sustained_end_ns,6418
 trie_bank,cell_area_um2,2751.74
 trie_bank,core_area_um2,10335.2
 trie_bank,die_area_um2,11391.5
