@@ -99,3 +99,30 @@ this folder.
      - 0
      - 0 (router), drc not finished
      - 23,398 cells, 3,470 um2
+   * - signoff-1
+     - trie_bank
+     - whole sign-off, FAIL on bookkeeping rows only
+     - +343.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - die 188.352 x 60.480 um, 54.4%
+   * - signoff-1
+     - aggregator
+     - whole sign-off, FAIL on bookkeeping rows only
+     - +56.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - die 122.256 x 274.320 um, 54.1%
+   * - top-signoff-1
+     - gbe_top
+     - sign-off without DRC, FAIL
+     - +81.3
+     - 0
+     - +11.6 (func), -233.0 (shift)
+     - 0
+     - not run
+     - die 390.528 x 326.160 um, 66.6%

@@ -1215,3 +1215,13 @@ sources.VSS = [
 what = "constant_output"
 names = ["out_data[209]", "out_data[210]", "out_data[211]", "out_data[212]", "out_data[213]", "out_data[214]", "out_data[215]", "out_data[216]", "out_data[217]", "out_data[218]", "out_data[219]", "out_data[220]", "out_data[221]", "out_data[222]", "out_data[223]", "out_data[224]", "out_data[225]", "out_data[226]", "out_data[227]", "out_data[228]", "out_data[229]", "out_data[230]", "out_data[231]", "out_data[232]", "out_data[233]", "out_data[234]", "out_data[235]", "out_data[236]", "out_data[237]", "out_data[238]", "out_data[239]", "out_data[240]", "out_data[241]", "out_data[242]", "out_data[243]", "out_data[244]", "out_data[245]", "out_data[246]", "out_data[247]", "out_data[248]", "out_data[249]", "out_data[250]", "out_data[251]", "out_data[252]", "out_data[253]", "out_data[254]", "out_data[255]"]
 reason = "bits above the result's max field are zero in every output word and are tied at the pins (interface document, output words)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "CTRL holds only its enable in bit 0 and the counters clear on a write of any value, so no register reads the other write data bits (interface document, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["row_data[165]", "row_data[166]", "row_data[167]", "row_data[168]", "row_data[169]", "row_data[170]", "row_data[171]", "row_data[172]", "row_data[173]", "row_data[174]", "row_data[175]", "row_data[176]", "row_data[177]", "row_data[178]", "row_data[179]", "row_data[180]", "row_data[181]", "row_data[182]", "row_data[183]", "row_data[184]", "row_data[185]", "row_data[186]", "row_data[187]", "row_data[188]", "row_data[189]", "row_data[190]", "row_data[191]"]
+reason = "row bits 191:165 are reserved and ignored (interface document, rows)"
