@@ -126,3 +126,21 @@ this folder.
      - 0
      - not run
      - die 390.528 x 326.160 um, 66.6%
+   * - signoff-2
+     - trie_bank
+     - whole sign-off, PASS
+     - +343.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - die 188.352 x 60.480 um, 54.4%
+   * - signoff-2
+     - aggregator
+     - whole sign-off, PASS
+     - +56.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - die 122.256 x 274.320 um, 54.1%

@@ -14,7 +14,7 @@ for mode in func shift; do
     log="$out/$mode.$corner.log"
     echo "flat timing of $mode at $corner, log in $log"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SIGNOFF_DIR=$signoff_dir \
-      openroad -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
+      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     line=$(grep '^FLAT ' "$log" || true)
     if [ -z "$line" ]; then
       echo "FAIL $mode $corner: no result, see $log"

@@ -31,7 +31,9 @@ foreach instance {u_bank0 u_bank1 u_bank2 u_bank3} {
 }
 read_spef -path u_aggregator $signoff_dir/aggregator/parasitics/$corner.spef
 
-# Constrain as the top and propagate every clock
+# Constrain as the top after its clock tree, so that port budgets count
+# from the mean clock arrival, and propagate every clock
+set ::clock_tree_built 1
 read_sdc constraints/gbe_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
