@@ -92,11 +92,15 @@ TOP_HOOKS := PRE_CTS_TCL=$(abspath tools/hooks/noise_cures_off.tcl) PRE_GLOBAL_R
 orfs_top = taskset -c $(TOP_CPUS) $(call orfs,gbe_top,NUM_CORES=$(TOP_THREADS) $(TOP_HOOKS) $(1))
 top_report = $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1))
 .PHONY: cts-gbe_top grt-gbe_top route-gbe_top gds-gbe_top bumps-gbe_top eco-gbe_top
+top_results := $(call results_of,gbe_top)
 cts-gbe_top:
-	$(call stage_inputs,gbe_top) && $(call orfs_top,cts) && $(call top_report,4_cts)
-grt-gbe_top:
+	$(call stage_inputs,gbe_top) && $(call orfs_top,cts)
+	[ $(top_results)/4_2_shift_hold.done -nt $(top_results)/4_1_cts.odb ] || { $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=gbe_top.shift.sdc SHIFT_HOLD_MARGIN=15) && touch $(top_results)/4_2_shift_hold.done; }
+	$(call top_report,4_cts)
+grt-gbe_top: cts-gbe_top
 	$(call stage_inputs,gbe_top) && $(call orfs_top,grt) && $(call top_report,5_1_grt)
-route-gbe_top:
+route-gbe_top: cts-gbe_top
 	$(call stage_inputs,gbe_top) && $(call orfs_top,route) && $(call top_report,5_route)
 gds-gbe_top: route-gbe_top
 	$(call orfs_top,finish)

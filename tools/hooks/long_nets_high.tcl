@@ -1,6 +1,6 @@
 # Long top nets on the upper layers
 
-# Keep every signal net that spans more than 80 um of the die on M5 to M7.
+# Keep every signal net that spans more than 80 um of the die on M4 to M7.
 # Left to choose, the router takes some of them round the partitions on the
 # resistive lower layers, where a scan or pass wire loses 200 ps.
 set block [ord::get_db_block]
@@ -14,5 +14,5 @@ foreach net [$block getNets] {
     lappend long_nets [$net getName]
   }
 }
-set_net_routing -layers M5-M7 [get_nets $long_nets]
-puts "Long nets on M5 to M7: [llength $long_nets]"
+set_net_routing -layers M4-M7 [get_nets $long_nets]
+puts "Long nets on M4 to M7: [llength $long_nets]"
