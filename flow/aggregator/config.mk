@@ -23,3 +23,4 @@ export SCAN_CHAINS = clk 0 19
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/port_ties.tcl

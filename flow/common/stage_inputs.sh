@@ -34,9 +34,13 @@ done
 # Hash the hooks and settings of each stage group
 route_files="route.mk partition_rc.tcl cts_post.tcl"
 floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk "$flow/$level"/* | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl \
-  -e report_stage.tcl -e feed_points.tcl $(printf -- ' -e %s' $route_files))
+  -e report_stage.tcl -e feed_points.tcl -e port_ties.tcl $(printf -- ' -e %s' $route_files))
 cat $floorplan_files | md5sum > "$results/.floorplan.new"
-cat "$flow/common/scan_stitch.tcl" "$flow/common/connect_supplies.tcl" | md5sum > "$results/.place.new"
+place_files="$flow/common/scan_stitch.tcl $flow/common/connect_supplies.tcl"
+if grep -q 'common/port_ties.tcl' "$flow/$level/config.mk"; then
+  place_files="$place_files $flow/common/port_ties.tcl"
+fi
+cat $place_files | md5sum > "$results/.place.new"
 groups="floorplan:2_1_floorplan.odb place:3_1_place_gp_skip_io.odb"
 
 # The clock tree and routing settings are hashed only for the levels that use them
