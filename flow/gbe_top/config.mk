@@ -29,18 +29,20 @@ export MAX_ROUTING_LAYER = M7
 # Scan chains of the top's own flops, as chains 12 to 63 pass through the partitions
 export SCAN_CHAINS = clk 0 10 csr_clk 11 11
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gbe_top/scan_stitch.tcl
+export SCAN_END_AVOID = request_toggle|front_in_reset|acknowledge_toggle|core_in_reset|held_|read_data
 
 # Wire estimates
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/gbe_top/wire_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/port_ties.tcl
 
 # Leave the netlist alone in the repair passes of timing-driven placement.
 # Their buffers are sized for cells still heaped at the die centre, and about
 # five a wire stay on the pass stream after the cells spread out.
 export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gbe_top/pass_padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gbe_top/pre_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/gbe_top/pass_padding.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/gbe_top/pass_drivers.tcl
 

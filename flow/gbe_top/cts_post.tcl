@@ -5,6 +5,38 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# Delay the csr_clk root until its registers are clocked with the clk
+# registers. In shift mode both clocks come from one tester clock, and the
+# clk tree is longer by the partitions' insertion delay.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set clock_pin [$block findBTerm csr_clk]
+set root_net [$clock_pin getNet]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set pin_box [$clock_pin getBBox]
+set core [$block getCoreArea]
+set delay_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$delay_master getWidth])}]
+set delay_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$delay_master getHeight])}]
+set clk_arrival [mean_clock_arrival clk slow]
+set delays 0
+while { $clk_arrival - [mean_clock_arrival csr_clk slow] > 10 && $delays < 40 } {
+  set tree_net [odb::dbNet_create $block "csr_clk_delay_$delays"]
+  $tree_net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set delay_buffer [odb::dbInst_create $block $delay_master "csr_clk_delay_buffer_$delays"]
+  [$delay_buffer findITerm A] connect $root_net
+  [$delay_buffer findITerm Y] connect $tree_net
+  $delay_buffer setLocation $delay_x $delay_y
+  $delay_buffer setPlacementStatus PLACED
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "Clock balance: %d buffers at the csr_clk root, mean arrival clk %.1f ps, csr_clk %.1f ps at SS" \
+  $delays $clk_arrival [mean_clock_arrival csr_clk slow]]
+
 # Free the scan enable so that hold repair also sees the shift paths. Its
 # own paths are cut, because it holds still in every mode that is signed off,
 # and its func-mode budget on the core clock would stall setup repair.

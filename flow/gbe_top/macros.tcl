@@ -35,11 +35,14 @@ set aggregator_y [snap $aggregator_y 2.16]
 place_macro -macro_name u_aggregator -location [list $aggregator_x $aggregator_y] -orientation R0
 
 # Keep the middle channel free of cells for the key cache buses of the final
-# revision. Its rows are cut out rather than blocked, because the taps that
-# tapcell puts into blocked rows fail the placement check.
+# revision, except under the pass band, where its rows hold the pass wires'
+# repeaters. The other rows are cut out rather than blocked, because the taps
+# that tapcell puts into blocked rows fail the placement check.
 set channel_y0 [expr {$column_top - 2 * $bank_height - 2 * $channel}]
 set channel_x0 [expr {int(round($column_x * $dbu))}]
 set channel_x1 [expr {int(round(($column_x + $bank_width) * $dbu))}]
+set band_x1 [expr {int(round(($column_x + $bank_width - $::env(PASS_BAND_EAST_GAP_UM)) * $dbu))}]
+set band_x0 [expr {$band_x1 - int(round($::env(PASS_BAND_UM) * $dbu))}]
 set channel_low [expr {int(round($channel_y0 * $dbu))}]
 set channel_high [expr {int(round(($channel_y0 + $channel) * $dbu))}]
 set cut 0
@@ -58,8 +61,13 @@ foreach row [$block getRows] {
   set west_sites [expr {($channel_x0 - $origin_x) / $site_width}]
   set east_x [expr {$origin_x + int(ceil(double($channel_x1 - $origin_x) / $site_width)) * $site_width}]
   set east_sites [expr {($end_x - $east_x) / $site_width}]
+  set band_start [expr {$origin_x + int(ceil(double($band_x0 - $origin_x) / $site_width)) * $site_width}]
+  set band_sites [expr {($band_x1 - $band_start) / $site_width}]
   if { $west_sites > 0 } {
     odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+  }
+  if { $band_sites > 0 } {
+    odb::dbRow_create $block ${name}_band $site $band_start $origin_y $orient HORIZONTAL $band_sites $site_width
   }
   if { $east_sites > 0 } {
     odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width
