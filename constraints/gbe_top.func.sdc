@@ -46,12 +46,28 @@ set csr_outputs [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$csr_outside -max 8000 $csr_outputs
 set_output_delay {*}$csr_outside -min 0 $csr_outputs
 
-# Scan ports, half the period
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+# Scan ports, half the period of the chain's clock. Chain 11 holds the
+# csr_clk registers.
+set core_scan_in {scan_en test_mode}
+set core_scan_out {}
+for {set chain 0} {$chain < 64} {incr chain} {
+  if {$chain != 11} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set scan_inputs [get_ports $core_scan_in]
+set scan_outputs [get_ports $core_scan_out]
+set csr_scan_inputs [get_ports {scan_in[11]}]
+set csr_scan_outputs [get_ports {scan_out[11]}]
 set_input_delay {*}$outside -max 625 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 625 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 625 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$csr_outside -max 10000 $csr_scan_inputs
+set_input_delay {*}$csr_outside -min 0 $csr_scan_inputs
+set_output_delay {*}$csr_outside -max 10000 $csr_scan_outputs
+set_output_delay {*}$csr_outside -min 0 $csr_scan_outputs
 
 # Both reset pins are asynchronous and reach only the first flop of their
 # reset_sync, so they are bounded to one core period and have no hold check.
