@@ -37,6 +37,41 @@ while { $clk_arrival - [mean_clock_arrival csr_clk slow] > 10 && $delays < 40 } 
 puts [format "Clock balance: %d buffers at the csr_clk root, mean arrival clk %.1f ps, csr_clk %.1f ps at SS" \
   $delays $clk_arrival [mean_clock_arrival csr_clk slow]]
 
+# Bring each pass stage's gated clock to the mean arrival of the top's clk
+# registers, one tree level at a time. The tree builder balances the subtree
+# behind a clock gate coarsely, and the north stage had come 90 ps late,
+# over the skew allowed between the registers of the port paths.
+proc mean_of { arrivals pattern } {
+  set times {}
+  dict for {pin time} $arrivals {
+    if { [string match $pattern [get_full_name $pin]] } {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach stage {u_pass_north u_pass_south} {
+  set gate_clock [[$block findInst $stage.u_data_gate.u_icg] findITerm CLK]
+  for { set step 0 } { $step < 4 } { incr step } {
+    set arrivals [dict get [::clock_arrival::sinks clk] slow]
+    set late [expr {[mean_of $arrivals "$stage.*"] - [mean_of $arrivals "*"]}]
+    set driver ""
+    foreach iterm [[$gate_clock getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $late < 20 || $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $upper
+    estimate_parasitics -placement
+    puts [format "Gated clock: %s was %.1f ps late, now taps %s" $stage $late [$upper getName]]
+  }
+}
+
 # Free the scan enable so that hold repair also sees the shift paths. Its
 # own paths are cut, because it holds still in every mode that is signed off,
 # and its func-mode budget on the core clock would stall setup repair.

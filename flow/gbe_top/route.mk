@@ -5,7 +5,7 @@
 # timing view, so the views must be the final ones before the last build.
 export POST_CTS_TCL = $(FLOW_DIR)/gbe_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R} -root_buf BUFx12_ASAP7_75t_R -max_skew 25 -max_slew 45
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R} -root_buf BUFx12_ASAP7_75t_R -max_skew 25 -max_slew 35
 export CONSTRAINTS_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 
 # Repair, in ps
