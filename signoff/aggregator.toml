@@ -299,7 +299,6 @@ sources.VSS = [
   ["M6", 116.208, 236.520], ["M6", 116.208, 240.840], ["M6", 116.208, 245.160], ["M6", 116.208, 249.480], ["M6", 116.208, 253.800], ["M6", 116.208, 258.120],
   ["M6", 116.208, 262.440], ["M6", 116.208, 266.760], ["M6", 116.208, 271.080],
 ]
-
 [[allow]]
 what = "constant_output"
 names = ["out_data[209]", "out_data[210]", "out_data[211]", "out_data[212]", "out_data[213]", "out_data[214]", "out_data[215]", "out_data[216]", "out_data[217]", "out_data[218]", "out_data[219]", "out_data[220]", "out_data[221]", "out_data[222]", "out_data[223]", "out_data[224]", "out_data[225]", "out_data[226]", "out_data[227]", "out_data[228]", "out_data[229]", "out_data[230]", "out_data[231]", "out_data[232]", "out_data[233]", "out_data[234]", "out_data[235]", "out_data[236]", "out_data[237]", "out_data[238]", "out_data[239]", "out_data[240]", "out_data[241]", "out_data[242]", "out_data[243]", "out_data[244]", "out_data[245]", "out_data[246]", "out_data[247]", "out_data[248]", "out_data[249]", "out_data[250]", "out_data[251]", "out_data[252]", "out_data[253]", "out_data[254]", "out_data[255]"]

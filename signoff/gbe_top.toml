@@ -69,8 +69,6 @@ stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains of the top, and scan_out[11:0] is tied low in the RTL"
 
 [power]
-# Activity of the sustained query only, ahead of the stress traffic of the same run
-to_ns = "sustained_end_ns"
 # Bump feed points, written by flow/gbe_top/bumps.tcl from the top's M9 straps
 sources.VDD = [
   ["M9", 9.680, 13.600],

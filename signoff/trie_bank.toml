@@ -83,24 +83,26 @@ sources.VDD = [
   ["M6", 78.784, 25.224], ["M6", 78.784, 29.544], ["M6", 78.784, 33.864], ["M6", 78.784, 38.184], ["M6", 78.784, 42.504], ["M6", 78.784, 46.824],
   ["M6", 78.784, 51.144], ["M6", 78.784, 55.464], ["M6", 89.584, 3.624], ["M6", 89.584, 7.944], ["M6", 89.584, 12.264], ["M6", 89.584, 16.584],
   ["M6", 89.584, 20.904], ["M6", 89.584, 25.224], ["M6", 89.584, 29.544], ["M6", 89.584, 33.864], ["M6", 89.584, 38.184], ["M6", 89.584, 42.504],
-  ["M6", 89.584, 46.824], ["M6", 89.584, 51.144], ["M6", 89.584, 55.464], ["M6", 100.384, 3.624], ["M6", 100.384, 7.944], ["M6", 100.384, 12.264],
-  ["M6", 100.384, 16.584], ["M6", 100.384, 20.904], ["M6", 100.384, 25.224], ["M6", 100.384, 29.544], ["M6", 100.384, 33.864], ["M6", 100.384, 38.184],
-  ["M6", 100.384, 42.504], ["M6", 100.384, 46.824], ["M6", 100.384, 51.144], ["M6", 100.384, 55.464], ["M6", 111.184, 3.624], ["M6", 111.184, 7.944],
-  ["M6", 111.184, 12.264], ["M6", 111.184, 16.584], ["M6", 111.184, 20.904], ["M6", 111.184, 25.224], ["M6", 111.184, 29.544], ["M6", 111.184, 33.864],
-  ["M6", 111.184, 38.184], ["M6", 111.184, 42.504], ["M6", 111.184, 46.824], ["M6", 111.184, 51.144], ["M6", 111.184, 55.464], ["M6", 121.984, 3.624],
-  ["M6", 121.984, 7.944], ["M6", 121.984, 12.264], ["M6", 121.984, 16.584], ["M6", 121.984, 20.904], ["M6", 121.984, 25.224], ["M6", 121.984, 29.544],
-  ["M6", 121.984, 33.864], ["M6", 121.984, 38.184], ["M6", 121.984, 42.504], ["M6", 121.984, 46.824], ["M6", 121.984, 51.144], ["M6", 121.984, 55.464],
-  ["M6", 132.784, 3.624], ["M6", 132.784, 7.944], ["M6", 132.784, 12.264], ["M6", 132.784, 16.584], ["M6", 132.784, 20.904], ["M6", 132.784, 25.224],
-  ["M6", 132.784, 29.544], ["M6", 132.784, 33.864], ["M6", 132.784, 38.184], ["M6", 132.784, 42.504], ["M6", 132.784, 46.824], ["M6", 132.784, 51.144],
-  ["M6", 132.784, 55.464], ["M6", 143.584, 3.624], ["M6", 143.584, 7.944], ["M6", 143.584, 12.264], ["M6", 143.584, 16.584], ["M6", 143.584, 20.904],
-  ["M6", 143.584, 25.224], ["M6", 143.584, 29.544], ["M6", 143.584, 33.864], ["M6", 143.584, 38.184], ["M6", 143.584, 42.504], ["M6", 143.584, 46.824],
-  ["M6", 143.584, 51.144], ["M6", 143.584, 55.464], ["M6", 154.384, 3.624], ["M6", 154.384, 7.944], ["M6", 154.384, 12.264], ["M6", 154.384, 16.584],
-  ["M6", 154.384, 20.904], ["M6", 154.384, 25.224], ["M6", 154.384, 29.544], ["M6", 154.384, 33.864], ["M6", 154.384, 38.184], ["M6", 154.384, 42.504],
-  ["M6", 154.384, 46.824], ["M6", 154.384, 51.144], ["M6", 154.384, 55.464], ["M6", 165.184, 3.624], ["M6", 165.184, 7.944], ["M6", 165.184, 12.264],
-  ["M6", 165.184, 16.584], ["M6", 165.184, 20.904], ["M6", 165.184, 25.224], ["M6", 165.184, 29.544], ["M6", 165.184, 33.864], ["M6", 165.184, 38.184],
-  ["M6", 165.184, 42.504], ["M6", 165.184, 46.824], ["M6", 165.184, 51.144], ["M6", 165.184, 55.464], ["M6", 175.984, 3.624], ["M6", 175.984, 7.944],
-  ["M6", 175.984, 12.264], ["M6", 175.984, 16.584], ["M6", 175.984, 20.904], ["M6", 175.984, 25.224], ["M6", 175.984, 29.544], ["M6", 175.984, 33.864],
-  ["M6", 175.984, 38.184], ["M6", 175.984, 42.504], ["M6", 175.984, 46.824], ["M6", 175.984, 51.144], ["M6", 175.984, 55.464],
+  ["M6", 89.584, 46.824], ["M6", 89.584, 51.144], ["M6", 89.584, 55.464], ["M6", 95.200, 3.624], ["M6", 95.200, 7.944], ["M6", 95.200, 12.264],
+  ["M6", 95.200, 16.584], ["M6", 95.200, 20.904], ["M6", 95.200, 25.224], ["M6", 95.200, 29.544], ["M6", 95.200, 33.864], ["M6", 95.200, 38.184],
+  ["M6", 95.200, 42.504], ["M6", 95.200, 46.824], ["M6", 95.200, 51.144], ["M6", 95.200, 55.464], ["M6", 100.384, 3.624], ["M6", 100.384, 7.944],
+  ["M6", 100.384, 12.264], ["M6", 100.384, 16.584], ["M6", 100.384, 20.904], ["M6", 100.384, 25.224], ["M6", 100.384, 29.544], ["M6", 100.384, 33.864],
+  ["M6", 100.384, 38.184], ["M6", 100.384, 42.504], ["M6", 100.384, 46.824], ["M6", 100.384, 51.144], ["M6", 100.384, 55.464], ["M6", 111.184, 3.624],
+  ["M6", 111.184, 7.944], ["M6", 111.184, 12.264], ["M6", 111.184, 16.584], ["M6", 111.184, 20.904], ["M6", 111.184, 25.224], ["M6", 111.184, 29.544],
+  ["M6", 111.184, 33.864], ["M6", 111.184, 38.184], ["M6", 111.184, 42.504], ["M6", 111.184, 46.824], ["M6", 111.184, 51.144], ["M6", 111.184, 55.464],
+  ["M6", 121.984, 3.624], ["M6", 121.984, 7.944], ["M6", 121.984, 12.264], ["M6", 121.984, 16.584], ["M6", 121.984, 20.904], ["M6", 121.984, 25.224],
+  ["M6", 121.984, 29.544], ["M6", 121.984, 33.864], ["M6", 121.984, 38.184], ["M6", 121.984, 42.504], ["M6", 121.984, 46.824], ["M6", 121.984, 51.144],
+  ["M6", 121.984, 55.464], ["M6", 132.784, 3.624], ["M6", 132.784, 7.944], ["M6", 132.784, 12.264], ["M6", 132.784, 16.584], ["M6", 132.784, 20.904],
+  ["M6", 132.784, 25.224], ["M6", 132.784, 29.544], ["M6", 132.784, 33.864], ["M6", 132.784, 38.184], ["M6", 132.784, 42.504], ["M6", 132.784, 46.824],
+  ["M6", 132.784, 51.144], ["M6", 132.784, 55.464], ["M6", 143.584, 3.624], ["M6", 143.584, 7.944], ["M6", 143.584, 12.264], ["M6", 143.584, 16.584],
+  ["M6", 143.584, 20.904], ["M6", 143.584, 25.224], ["M6", 143.584, 29.544], ["M6", 143.584, 33.864], ["M6", 143.584, 38.184], ["M6", 143.584, 42.504],
+  ["M6", 143.584, 46.824], ["M6", 143.584, 51.144], ["M6", 143.584, 55.464], ["M6", 154.384, 3.624], ["M6", 154.384, 7.944], ["M6", 154.384, 12.264],
+  ["M6", 154.384, 16.584], ["M6", 154.384, 20.904], ["M6", 154.384, 25.224], ["M6", 154.384, 29.544], ["M6", 154.384, 33.864], ["M6", 154.384, 38.184],
+  ["M6", 154.384, 42.504], ["M6", 154.384, 46.824], ["M6", 154.384, 51.144], ["M6", 154.384, 55.464], ["M6", 165.184, 3.624], ["M6", 165.184, 7.944],
+  ["M6", 165.184, 12.264], ["M6", 165.184, 16.584], ["M6", 165.184, 20.904], ["M6", 165.184, 25.224], ["M6", 165.184, 29.544], ["M6", 165.184, 33.864],
+  ["M6", 165.184, 38.184], ["M6", 165.184, 42.504], ["M6", 165.184, 46.824], ["M6", 165.184, 51.144], ["M6", 165.184, 55.464], ["M6", 175.984, 3.624],
+  ["M6", 175.984, 7.944], ["M6", 175.984, 12.264], ["M6", 175.984, 16.584], ["M6", 175.984, 20.904], ["M6", 175.984, 25.224], ["M6", 175.984, 29.544],
+  ["M6", 175.984, 33.864], ["M6", 175.984, 38.184], ["M6", 175.984, 42.504], ["M6", 175.984, 46.824], ["M6", 175.984, 51.144], ["M6", 175.984, 55.464],
 ]
 sources.VSS = [
   ["M6", 12.960, 3.240], ["M6", 12.960, 7.560], ["M6", 12.960, 11.880], ["M6", 12.960, 16.200], ["M6", 12.960, 20.520], ["M6", 12.960, 24.840],
@@ -120,24 +122,26 @@ sources.VSS = [
   ["M6", 77.760, 29.160], ["M6", 77.760, 33.480], ["M6", 77.760, 37.800], ["M6", 77.760, 42.120], ["M6", 77.760, 46.440], ["M6", 77.760, 50.760],
   ["M6", 77.760, 55.080], ["M6", 88.560, 3.240], ["M6", 88.560, 7.560], ["M6", 88.560, 11.880], ["M6", 88.560, 16.200], ["M6", 88.560, 20.520],
   ["M6", 88.560, 24.840], ["M6", 88.560, 29.160], ["M6", 88.560, 33.480], ["M6", 88.560, 37.800], ["M6", 88.560, 42.120], ["M6", 88.560, 46.440],
-  ["M6", 88.560, 50.760], ["M6", 88.560, 55.080], ["M6", 99.360, 3.240], ["M6", 99.360, 7.560], ["M6", 99.360, 11.880], ["M6", 99.360, 16.200],
-  ["M6", 99.360, 20.520], ["M6", 99.360, 24.840], ["M6", 99.360, 29.160], ["M6", 99.360, 33.480], ["M6", 99.360, 37.800], ["M6", 99.360, 42.120],
-  ["M6", 99.360, 46.440], ["M6", 99.360, 50.760], ["M6", 99.360, 55.080], ["M6", 110.160, 3.240], ["M6", 110.160, 7.560], ["M6", 110.160, 11.880],
-  ["M6", 110.160, 16.200], ["M6", 110.160, 20.520], ["M6", 110.160, 24.840], ["M6", 110.160, 29.160], ["M6", 110.160, 33.480], ["M6", 110.160, 37.800],
-  ["M6", 110.160, 42.120], ["M6", 110.160, 46.440], ["M6", 110.160, 50.760], ["M6", 110.160, 55.080], ["M6", 120.960, 3.240], ["M6", 120.960, 7.560],
-  ["M6", 120.960, 11.880], ["M6", 120.960, 16.200], ["M6", 120.960, 20.520], ["M6", 120.960, 24.840], ["M6", 120.960, 29.160], ["M6", 120.960, 33.480],
-  ["M6", 120.960, 37.800], ["M6", 120.960, 42.120], ["M6", 120.960, 46.440], ["M6", 120.960, 50.760], ["M6", 120.960, 55.080], ["M6", 131.760, 3.240],
-  ["M6", 131.760, 7.560], ["M6", 131.760, 11.880], ["M6", 131.760, 16.200], ["M6", 131.760, 20.520], ["M6", 131.760, 24.840], ["M6", 131.760, 29.160],
-  ["M6", 131.760, 33.480], ["M6", 131.760, 37.800], ["M6", 131.760, 42.120], ["M6", 131.760, 46.440], ["M6", 131.760, 50.760], ["M6", 131.760, 55.080],
-  ["M6", 142.560, 3.240], ["M6", 142.560, 7.560], ["M6", 142.560, 11.880], ["M6", 142.560, 16.200], ["M6", 142.560, 20.520], ["M6", 142.560, 24.840],
-  ["M6", 142.560, 29.160], ["M6", 142.560, 33.480], ["M6", 142.560, 37.800], ["M6", 142.560, 42.120], ["M6", 142.560, 46.440], ["M6", 142.560, 50.760],
-  ["M6", 142.560, 55.080], ["M6", 153.360, 3.240], ["M6", 153.360, 7.560], ["M6", 153.360, 11.880], ["M6", 153.360, 16.200], ["M6", 153.360, 20.520],
-  ["M6", 153.360, 24.840], ["M6", 153.360, 29.160], ["M6", 153.360, 33.480], ["M6", 153.360, 37.800], ["M6", 153.360, 42.120], ["M6", 153.360, 46.440],
-  ["M6", 153.360, 50.760], ["M6", 153.360, 55.080], ["M6", 164.160, 3.240], ["M6", 164.160, 7.560], ["M6", 164.160, 11.880], ["M6", 164.160, 16.200],
-  ["M6", 164.160, 20.520], ["M6", 164.160, 24.840], ["M6", 164.160, 29.160], ["M6", 164.160, 33.480], ["M6", 164.160, 37.800], ["M6", 164.160, 42.120],
-  ["M6", 164.160, 46.440], ["M6", 164.160, 50.760], ["M6", 164.160, 55.080], ["M6", 174.960, 3.240], ["M6", 174.960, 7.560], ["M6", 174.960, 11.880],
-  ["M6", 174.960, 16.200], ["M6", 174.960, 20.520], ["M6", 174.960, 24.840], ["M6", 174.960, 29.160], ["M6", 174.960, 33.480], ["M6", 174.960, 37.800],
-  ["M6", 174.960, 42.120], ["M6", 174.960, 46.440], ["M6", 174.960, 50.760], ["M6", 174.960, 55.080], ["M6", 185.760, 3.240], ["M6", 185.760, 7.560],
-  ["M6", 185.760, 11.880], ["M6", 185.760, 16.200], ["M6", 185.760, 20.520], ["M6", 185.760, 24.840], ["M6", 185.760, 29.160], ["M6", 185.760, 33.480],
-  ["M6", 185.760, 37.800], ["M6", 185.760, 42.120], ["M6", 185.760, 46.440], ["M6", 185.760, 50.760], ["M6", 185.760, 55.080],
+  ["M6", 88.560, 50.760], ["M6", 88.560, 55.080], ["M6", 94.176, 3.240], ["M6", 94.176, 7.560], ["M6", 94.176, 11.880], ["M6", 94.176, 16.200],
+  ["M6", 94.176, 20.520], ["M6", 94.176, 24.840], ["M6", 94.176, 29.160], ["M6", 94.176, 33.480], ["M6", 94.176, 37.800], ["M6", 94.176, 42.120],
+  ["M6", 94.176, 46.440], ["M6", 94.176, 50.760], ["M6", 94.176, 55.080], ["M6", 99.360, 3.240], ["M6", 99.360, 7.560], ["M6", 99.360, 11.880],
+  ["M6", 99.360, 16.200], ["M6", 99.360, 20.520], ["M6", 99.360, 24.840], ["M6", 99.360, 29.160], ["M6", 99.360, 33.480], ["M6", 99.360, 37.800],
+  ["M6", 99.360, 42.120], ["M6", 99.360, 46.440], ["M6", 99.360, 50.760], ["M6", 99.360, 55.080], ["M6", 110.160, 3.240], ["M6", 110.160, 7.560],
+  ["M6", 110.160, 11.880], ["M6", 110.160, 16.200], ["M6", 110.160, 20.520], ["M6", 110.160, 24.840], ["M6", 110.160, 29.160], ["M6", 110.160, 33.480],
+  ["M6", 110.160, 37.800], ["M6", 110.160, 42.120], ["M6", 110.160, 46.440], ["M6", 110.160, 50.760], ["M6", 110.160, 55.080], ["M6", 120.960, 3.240],
+  ["M6", 120.960, 7.560], ["M6", 120.960, 11.880], ["M6", 120.960, 16.200], ["M6", 120.960, 20.520], ["M6", 120.960, 24.840], ["M6", 120.960, 29.160],
+  ["M6", 120.960, 33.480], ["M6", 120.960, 37.800], ["M6", 120.960, 42.120], ["M6", 120.960, 46.440], ["M6", 120.960, 50.760], ["M6", 120.960, 55.080],
+  ["M6", 131.760, 3.240], ["M6", 131.760, 7.560], ["M6", 131.760, 11.880], ["M6", 131.760, 16.200], ["M6", 131.760, 20.520], ["M6", 131.760, 24.840],
+  ["M6", 131.760, 29.160], ["M6", 131.760, 33.480], ["M6", 131.760, 37.800], ["M6", 131.760, 42.120], ["M6", 131.760, 46.440], ["M6", 131.760, 50.760],
+  ["M6", 131.760, 55.080], ["M6", 142.560, 3.240], ["M6", 142.560, 7.560], ["M6", 142.560, 11.880], ["M6", 142.560, 16.200], ["M6", 142.560, 20.520],
+  ["M6", 142.560, 24.840], ["M6", 142.560, 29.160], ["M6", 142.560, 33.480], ["M6", 142.560, 37.800], ["M6", 142.560, 42.120], ["M6", 142.560, 46.440],
+  ["M6", 142.560, 50.760], ["M6", 142.560, 55.080], ["M6", 153.360, 3.240], ["M6", 153.360, 7.560], ["M6", 153.360, 11.880], ["M6", 153.360, 16.200],
+  ["M6", 153.360, 20.520], ["M6", 153.360, 24.840], ["M6", 153.360, 29.160], ["M6", 153.360, 33.480], ["M6", 153.360, 37.800], ["M6", 153.360, 42.120],
+  ["M6", 153.360, 46.440], ["M6", 153.360, 50.760], ["M6", 153.360, 55.080], ["M6", 164.160, 3.240], ["M6", 164.160, 7.560], ["M6", 164.160, 11.880],
+  ["M6", 164.160, 16.200], ["M6", 164.160, 20.520], ["M6", 164.160, 24.840], ["M6", 164.160, 29.160], ["M6", 164.160, 33.480], ["M6", 164.160, 37.800],
+  ["M6", 164.160, 42.120], ["M6", 164.160, 46.440], ["M6", 164.160, 50.760], ["M6", 164.160, 55.080], ["M6", 174.960, 3.240], ["M6", 174.960, 7.560],
+  ["M6", 174.960, 11.880], ["M6", 174.960, 16.200], ["M6", 174.960, 20.520], ["M6", 174.960, 24.840], ["M6", 174.960, 29.160], ["M6", 174.960, 33.480],
+  ["M6", 174.960, 37.800], ["M6", 174.960, 42.120], ["M6", 174.960, 46.440], ["M6", 174.960, 50.760], ["M6", 174.960, 55.080], ["M6", 185.760, 3.240],
+  ["M6", 185.760, 7.560], ["M6", 185.760, 11.880], ["M6", 185.760, 16.200], ["M6", 185.760, 20.520], ["M6", 185.760, 24.840], ["M6", 185.760, 29.160],
+  ["M6", 185.760, 33.480], ["M6", 185.760, 37.800], ["M6", 185.760, 42.120], ["M6", 185.760, 46.440], ["M6", 185.760, 50.760], ["M6", 185.760, 55.080],
 ]
