@@ -102,7 +102,7 @@ grt-gbe_top: cts-gbe_top
 	$(call stage_inputs,gbe_top) && $(call orfs_top,grt) && $(call top_report,5_1_grt)
 route-gbe_top: cts-gbe_top
 	$(call stage_inputs,gbe_top) && $(call orfs_top,route) && $(call top_report,5_route)
-gds-gbe_top: route-gbe_top
+gds-gbe_top: eco-gbe_top
 	$(call orfs_top,finish)
 	mkdir -p build/gbe_top/final
 	cp $(call results_of,gbe_top)/6_final.def $(call results_of,gbe_top)/6_final.gds build/gbe_top/final/
@@ -114,13 +114,14 @@ gds-gbe_top: route-gbe_top
 bumps-gbe_top:
 	TOP_DB=$(call results_of,gbe_top)/2_floorplan.odb SIGNOFF_CONFIG=signoff/gbe_top.toml $(LAYOUT_EXE) -exit -no_init $(FLOW_DIR)/gbe_top/bumps.tcl
 
-# Timing ECO on the routed top, keeping the router's database as it was
-eco-gbe_top:
-	cp $(call results_of,gbe_top)/5_route.odb $(call results_of,gbe_top)/5_route_pre_eco.odb
-	cp $(call results_of,gbe_top)/5_route.sdc $(call results_of,gbe_top)/5_route_pre_eco.sdc
-	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_SDC=gbe_top.shift.sdc ECO_HOLD_MARGIN=15)
-	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_STEP=func ECO_SDC=5_route.sdc ECO_HOLD_MARGIN=30)
-	$(call top_report,5_route)
+# Shift-mode hold ECO on the routed top, once for each new route, keeping
+# the router's own database as 5_route_pre_eco.odb
+eco-gbe_top: route-gbe_top
+	[ $(top_results)/5_4_eco_shift.done -nt $(top_results)/5_2_route.odb ] || { \
+	  cp $(top_results)/5_route.odb $(top_results)/5_route_pre_eco.odb && \
+	  cp $(top_results)/5_route.sdc $(top_results)/5_route_pre_eco.sdc && \
+	  $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_SDC=gbe_top.shift.sdc ECO_HOLD_MARGIN=15) && \
+	  touch $(top_results)/5_4_eco_shift.done && $(call top_report,5_route); }
 
 # Draw the routed top's M7 wires with the open GUI
 doc/images/gbe_top_route.png: FORCE
