@@ -21,20 +21,7 @@ report_eco before
 remove_fillers
 global_route -start_incremental
 
-# Repeat the pass wires where their slew is over the limit. Their drivers
-# alone did not hold it on the routed M7, so the nets are freed for repair.
-if { $::env(ECO_STEP) eq "func" } {
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" } {
-      $net setDoNotTouch 0
-    }
-  }
-  repair_design -slew_margin 10
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-}
-
-# Hold in this mode, with extra margin because the flow repairs hold at FF
-# only and the typical corner of the partition views is slower to pad
+# Repair hold in this mode only
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Route the changed nets and fill the rows again
