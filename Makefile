@@ -50,6 +50,7 @@ doc/images/gbe_top_small.png: doc/images/gbe_top_route.png
 SIGNOFF_LEVELS := trie_bank aggregator gbe_top
 .PHONY: signoff layouts own-checks
 layouts:
+	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory views-trie_bank views-aggregator
 	$(MAKE) --no-print-directory gds-gbe_top
 signoff: layouts

@@ -49,7 +49,7 @@ First review
      - Without via stacks in the pass band, the bank's M6 straps under it are fed from its edges, and neither level counts that drop.
      - high
      - A band of about 60 um over bank logic keeps the regular via-stack pitch. Partition IR runs are fed only at the top's stack positions.
-     - Partition and top IR runs, not run yet.
+     - Partition IR runs fed at the top's stacks (signoff-3: 0.30% bank, 0.17% aggregator) and the top's IR run (top-signoff-2).
    * - R7
      - A rotating hot set of 17 misses on every row, and the way bit as SRAM select crowds hot groups into four SRAMs.
      - medium
@@ -79,7 +79,7 @@ First review
      - Bumps as single points read 2.2% to 3.2% in the top alone, and SRAM power was counted twice.
      - medium
      - Bumps are modelled as pad areas at a stated pitch, ``power.macro_mw`` is the difference from the Liberty figure, and the 1.0% and 2.0% split is checked on the first top IR run.
-     - Top IR run, not run yet.
+     - Top IR run with 16 um bump pads at 43.2 um a rail (top-signoff-2): 0.83% VDD and 1.20% VSS, inside the top's 2.0%. The first top run (top-signoff-1) read 2.92%, and the top's grid was strengthened (top-route-2).
    * - R13
      - The final top was taken to be held to 10,000 cells.
      - none
@@ -122,4 +122,4 @@ Second review
      - The plan puts the top's via stacks both inside the pass band and clear of it, so the bank can be signed off on feeds that do not exist.
      - high
      - Via stacks stay at regular pitch inside the band, with the pass wires routed between them. One list of stack positions feeds the top's grid and the banks' IR runs.
-     - Top and partition IR runs, not run yet.
+     - ``make feed-points`` reads the stack positions from the top's database for both partitions' IR runs (signoff-3), and the top's own run uses the same grid (top-signoff-2).

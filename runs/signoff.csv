@@ -13,6 +13,21 @@ aggregator,setup_slack_ns,0.147665
 aggregator,synth_cells,18988
 aggregator,timed_endpoints,42348
 aggregator,wire_length_um,294940
+gbe_top,bench_row_rate_pct,100
+gbe_top,bench_sustained_end_ns,6418
+gbe_top,cell_area_um2,3305.11
+gbe_top,core_area_um2,124297
+gbe_top,die_area_um2,127375
+gbe_top,excepted_endpoints,404
+gbe_top,exceptions,14
+gbe_top,hold_slack_ns,0.014588
+gbe_top,max_delays_ns,1.25
+gbe_top,period_ns,1.25
+gbe_top,power_mw,127.077
+gbe_top,setup_slack_ns,0.079829
+gbe_top,synth_cells,10861
+gbe_top,timed_endpoints,20490
+gbe_top,wire_length_um,475064
 trie_bank,bench_row_rate_pct,99.95
 trie_bank,bench_sustained_end_ns,6418
 trie_bank,cell_area_um2,2751.74
@@ -22,7 +37,7 @@ trie_bank,excepted_endpoints,0
 trie_bank,exceptions,2
 trie_bank,hold_slack_ns,0.009457
 trie_bank,period_ns,1.25
-trie_bank,power_mw,17.9644
+trie_bank,power_mw,18.1112
 trie_bank,setup_slack_ns,0.343529
 trie_bank,synth_cells,13879
 trie_bank,timed_endpoints,18004

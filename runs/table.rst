@@ -144,3 +144,48 @@ this folder.
      - 0
      - 0
      - die 122.256 x 274.320 um, 54.1%
+   * - route-3
+     - aggregator
+     - GDS, hand-off views
+     - +143.3
+     - 0
+     - +11.9
+     - 0
+     - 0 (router)
+     - cells 5,704 um2
+   * - signoff-3
+     - trie_bank
+     - whole sign-off, PASS
+     - +343.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - die 188.352 x 60.480 um, 54.4%
+   * - signoff-3
+     - aggregator
+     - whole sign-off, PASS
+     - +147.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - die 122.256 x 274.320 um, 53.9%
+   * - top-route-2
+     - gbe_top
+     - detailed route, hold ECO, GDS
+     - +59.6
+     - 0
+     - +15.2
+     - 0
+     - 0 (router)
+     - 23,356 cells, 3,305 um2
+   * - top-signoff-2
+     - gbe_top
+     - whole sign-off, PASS
+     - +79.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - die 390.528 x 326.160 um, 66.5%
