@@ -50,9 +50,9 @@ routed database put 49 hold buffers on 12 endpoints and routed clean::
     ECO before (gbe_top.shift.sdc): setup WNS 4109.2 ps, TNS 0.0 ps, hold WNS -229.2 ps, slew violations 0
     ECO after (gbe_top.shift.sdc): setup WNS 3962.6 ps, TNS 0.0 ps, hold WNS 15.0 ps, slew violations 0
 
-The ECO session reads a worse hold than sign-off did. Its port budgets are
-set before the routed wires are extracted, and the difference was not
-traced further.
+The session's report before repair (-229.2 ps) disagrees with its own
+repair, which starts from +4.2 ps at ``u_reset.u_core_sync.u_sync.first_stage``,
+and with sign-off's -1.7 ps. The path behind the -229.2 ps was not found.
 
 Results
 -------

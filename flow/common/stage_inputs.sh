@@ -43,11 +43,19 @@ fi
 cat $place_files | md5sum > "$results/.place.new"
 groups="floorplan:2_1_floorplan.odb place:3_1_place_gp_skip_io.odb"
 
-# The clock tree and routing settings are hashed only for the levels that use them
+# Hash the clock tree and routing settings that the level uses, its own
+# included, with the layout hooks and make rules that pass the tree limits
+cts_files=""
 if grep -q 'common/route.mk' "$flow/$level/config.mk"; then
-  (cd "$flow/common" && cat $route_files) | md5sum > "$results/.cts.new"
-  groups="$groups cts:4_1_cts.odb"
+  cts_files=$(printf "$flow/common/%s " $route_files)
 fi
+for file in "$flow/$level/route.mk" "$flow/$level/cts_post.tcl"; do
+  if [ -f "$file" ]; then
+    cts_files="$cts_files $file"
+  fi
+done
+cat $cts_files "$flow"/../tools/hooks/*.tcl "$flow/../tools/layout.mk" | md5sum > "$results/.cts.new"
+groups="$groups cts:4_1_cts.odb"
 for group in $groups; do
   name=${group%%:*}
   update "$results/.$name.new" "$results/.$name.md5" "${group#*:}"
