@@ -110,6 +110,15 @@ gds-gbe_top: eco-gbe_top
 	mv build/gbe_top/final/6_final.gds build/gbe_top/final/gbe_top.gds
 	@echo "gds-gbe_top: build/gbe_top/final/gbe_top.gds"
 
+# Hand-off views of the routed top, one corner a session
+top_typical_libs = '$$(TC_NLDM_LIB_FILES) $$(BLOCK_VIEWS)/trie_bank_typical.lib $$(BLOCK_VIEWS)/aggregator_typical.lib'
+.PHONY: views-gbe_top
+views-gbe_top:
+	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow ABSTRACT_CORNER=slow)
+	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast ABSTRACT_CORNER=fast)
+	$(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$(top_typical_libs))
+	@echo "views-gbe_top: build/gbe_top/blocks"
+
 # Bump feed points of the top's IR check, from its M9 straps
 bumps-gbe_top:
 	TOP_DB=$(call results_of,gbe_top)/2_floorplan.odb SIGNOFF_CONFIG=signoff/gbe_top.toml $(LAYOUT_EXE) -exit -no_init $(FLOW_DIR)/gbe_top/bumps.tcl
