@@ -53,6 +53,7 @@ layouts:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory views-trie_bank views-aggregator
 	$(MAKE) --no-print-directory gds-gbe_top
+	$(MAKE) --no-print-directory views-gbe_top
 signoff: layouts
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \

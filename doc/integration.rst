@@ -23,14 +23,20 @@ into ``build/handoff/<level>/``:
      - layout, with the partitions' layouts merged at the top
    * - ``<level>.lef``
      - abstract with pins and obstructions on the level's layers
-   * - ``<level>_slow.lib``, ``<level>_fast.lib``
-     - timing views at SS and FF, each written in its own session
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - timing views at SS, TT and FF, each written in its own session from
+       the routed and extracted level, with the clock insertion delay inside
+       and no driving cell on the pins
    * - ``<level>.v``
      - final netlist with scan
    * - ``<level>_<corner>.spef``
      - parasitics at each corner
    * - ``<level>.<mode>.sdc``
      - constraints of the functional and shift modes
+
+Note that every constant output (``out_data[255:209]`` of the top and of the
+aggregator) has a tie cell and a net of its own, so no two pins of a level
+are joined inside it.
 
 The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram_256x128``. They
 have only a typical timing view, so every figure that depends on them is an
