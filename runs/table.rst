@@ -189,3 +189,12 @@ this folder.
      - 0
      - 0
      - die 390.528 x 326.160 um, 66.5%
+   * - rebuild-1
+     - all levels
+     - make signoff from a clean checkout, PASS
+     - +79.8 (top)
+     - 0
+     - +14.6 (top)
+     - 0
+     - 0
+     - DEF equal to the signed-off layouts
