@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: die 122.256 x 274.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 33538.0

@@ -73,3 +73,8 @@ load_ff = 2.0
 [[goal]]
 figure = "bench_row_rate_pct"
 min = 99.0
+
+# Outline at RTL freeze: die 390.528 x 326.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 127375.0

@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: die 188.352 x 60.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 11392.0
