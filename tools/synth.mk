@@ -26,7 +26,7 @@ blackboxes_gbe_top := --blackbox trie_bank --blackbox aggregator
 real_folder = $(shell mkdir -p $(1) && cd $(1) && pwd -P)
 
 define synth_level
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) equivalence-$(1)
 
 synth-$(1): build/$(1)/synth/$(1).v
 
@@ -36,18 +36,18 @@ build/$(1)/synth/$(1).v: $(call rtl_sources,$(1)) constraints/$(1).func.sdc cons
 	@SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl $(1) build/$(1)/synth constraints/$(1).func.sdc $(call rtl_sources,$(1)) > build/$(1)/synth/synth.log 2>&1 || { tail -30 build/$(1)/synth/synth.log; exit 1; }
 	@grep -h -e 'FLOW-040' -e 'SLVT share' -e '^worst slack' build/$(1)/synth/synth.log
 
-eqcheck-$(1): NETLIST ?= build/$(1)/synth/$(1).v
-eqcheck-$(1): build/$(1)/synth/$(1).v
+equivalence-$(1): NETLIST ?= build/$(1)/synth/$(1).v
+equivalence-$(1): build/$(1)/synth/$(1).v
 	@echo "equivalence of $$(NETLIST) against the RTL of $(1)"
-	@rm -rf build/$(1)/eqcheck/in
-	@mkdir -p build/$(1)/eqcheck/in
-	@echo "reference from the RTL, log in build/$(1)/eqcheck/ref.log"
-	@gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(blackboxes_$(1)) --remove-port scan_out -o $$(call real_folder,build/$(1)/eqcheck/in)/ref.v --findings $$(call real_folder,build/$(1)/eqcheck/in)/ref.findings $(call rtl_sources,$(1)) > build/$(1)/eqcheck/ref.log 2>&1 || { cat build/$(1)/eqcheck/ref.log; exit 1; }
-	@python3 tools/eqcheck/strip_ports.py --top $(1) --port scan_out $$(NETLIST) build/$(1)/eqcheck/in/net.v
-	@cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
-	@python3 tools/eqcheck/make_job.py --top $(1) --findings build/$(1)/eqcheck/in/ref.findings $(addprefix --clock ,$(clocks_$(1))) $(addprefix --lib ,$(SYNTH_LIBS)) build/$(1)/eqcheck/job.yaml
-	@echo "proof running, log in build/$(1)/eqcheck/run.log"
-	@cd $$(call real_folder,build/$(1)/eqcheck) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; grep -h 'Verdict' run.log; exit $$$$status
+	@rm -rf build/$(1)/equivalence/in
+	@mkdir -p build/$(1)/equivalence/in
+	@echo "reference from the RTL, log in build/$(1)/equivalence/ref.log"
+	@gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(blackboxes_$(1)) --remove-port scan_out -o $$(call real_folder,build/$(1)/equivalence/in)/ref.v --findings $$(call real_folder,build/$(1)/equivalence/in)/ref.findings $(call rtl_sources,$(1)) > build/$(1)/equivalence/ref.log 2>&1 || { cat build/$(1)/equivalence/ref.log; exit 1; }
+	@python3 tools/eqcheck/strip_ports.py --top $(1) --port scan_out $$(NETLIST) build/$(1)/equivalence/in/net.v
+	@cp -r build/$(1)/synth/stages build/$(1)/equivalence/in/stages
+	@python3 tools/eqcheck/make_job.py --top $(1) --findings build/$(1)/equivalence/in/ref.findings $(addprefix --clock ,$(clocks_$(1))) $(addprefix --lib ,$(SYNTH_LIBS)) build/$(1)/equivalence/job.yaml
+	@echo "proof running, log in build/$(1)/equivalence/run.log"
+	@cd $$(call real_folder,build/$(1)/equivalence) && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; grep -h 'Verdict' run.log; exit $$$$status
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
