@@ -37,7 +37,7 @@ function_pid=$!
 step partition-designs-bank signoff run signoff/trie_bank.toml --only lock,design --out "$out/design-trie_bank"
 step partition-designs-aggregator signoff run signoff/aggregator.toml --only lock,design --out "$out/design-aggregator"
 step place-trie_bank make --no-print-directory ci-place
-step equivalence-trie_bank make --no-print-directory eqcheck-trie_bank NETLIST=build/trie_bank/gp/trie_bank.v
+step equivalence-trie_bank make --no-print-directory equivalence-trie_bank NETLIST=build/trie_bank/gp/trie_bank.v
 step early-trie_bank signoff run signoff/trie_bank.toml --early build/trie_bank/results/asap7/trie_bank/base/3_3_place_gp.def --out "$out/early-trie_bank"
 step synth-aggregator make --no-print-directory synth-aggregator
 step early-aggregator signoff run signoff/aggregator.toml --early build/aggregator/synth/aggregator.v --out "$out/early-aggregator"
