@@ -7,6 +7,7 @@ all: place
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/handoff.mk
 include tools/sim.mk
 include formal/formal.mk
 
@@ -48,6 +49,8 @@ doc/images/gbe_top_small.png: doc/images/gbe_top_route.png
 # the project's own checks. Each step runs even when an earlier one failed,
 # and the target fails if any did.
 SIGNOFF_LEVELS := trie_bank aggregator gbe_top
+# make signoff RELEASE=1 applies the release bars, under which nothing may be open
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 .PHONY: signoff layouts own-checks
 layouts:
 	$(MAKE) --no-print-directory synth
@@ -58,7 +61,7 @@ signoff: layouts
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level"; \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
@@ -68,4 +71,5 @@ own-checks: scan-check xcheck formal targets flat-timing
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff: layouts
+	$(MAKE) --no-print-directory handoff-sdc
 	scripts/handoff.sh $(HANDOFF)

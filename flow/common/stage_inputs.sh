@@ -34,7 +34,7 @@ done
 # Hash the hooks and settings of each stage group
 route_files="route.mk partition_rc.tcl cts_post.tcl"
 floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk "$flow/$level"/* | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl \
-  -e report_stage.tcl -e feed_points.tcl -e port_ties.tcl $(printf -- ' -e %s' $route_files))
+  -e report_stage.tcl -e feed_points.tcl -e port_ties.tcl -e write_sdc.tcl -e read_sdc_back.tcl $(printf -- ' -e %s' $route_files))
 cat $floorplan_files | md5sum > "$results/.floorplan.new"
 place_files="$flow/common/scan_stitch.tcl $flow/common/connect_supplies.tcl"
 if grep -q 'common/port_ties.tcl' "$flow/$level/config.mk"; then
