@@ -12,7 +12,9 @@ Views
 -----
 
 ``make handoff`` builds every view of every level from a clean checkout
-into ``build/handoff/<level>/``:
+into ``build/handoff/<level>/``. The parasitics are the ones that sign-off
+extracted, so run ``make signoff`` first. The target fails and names each
+view that it could not find.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +32,12 @@ into ``build/handoff/<level>/``:
    * - ``<level>.v``
      - final netlist with scan
    * - ``<level>_<corner>.spef``
-     - parasitics at each corner
+     - parasitics at SS, TT and FF, as extracted by sign-off
    * - ``<level>.<mode>.sdc``
-     - constraints of the functional and shift modes
+     - constraints of the functional and shift modes, written by the timer
+       from the routed level, so they source no other file. The port
+       budgets are resolved into delays against a reference register clock
+       pin, and the clocks are propagated. Each is read back alone once.
 
 Note that every constant output (``out_data[255:209]`` of the top and of the
 aggregator) has a tie cell and a net of its own, so no two pins of a level
