@@ -1,0 +1,76 @@
+# Final revision top: synthesis with gatesyn and layout with laypnr of the
+# patched copy that the Makefile builds in build/final, on the base
+# partitions' own views
+
+FINAL_WORK := build/final/gbe_top
+FINAL_NETLIST := $(FINAL_WORK)/synth/gbe_top.v
+FINAL_CPUS := 6-11
+final_results := $(abspath $(FINAL_WORK))/results/asap7/gbe_top/base
+
+# Synthesis of the patched top, with the base top's script and constraints
+$(FINAL_NETLIST): build/final/design.json constraints/gbe_top.func.sdc constraints/common.sdc tools/synth.tcl
+	@mkdir -p $(FINAL_WORK)/synth
+	@echo "synthesis of the final top, log in $(FINAL_WORK)/synth/synth.log"
+	@SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl gbe_top $(FINAL_WORK)/synth constraints/gbe_top.func.sdc \
+	  $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/final/design.json) \
+	  > $(FINAL_WORK)/synth/synth.log 2>&1 || { tail -30 $(FINAL_WORK)/synth/synth.log; exit 1; }
+	@grep -h -e 'FLOW-040' -e 'SLVT share' -e '^worst slack' $(FINAL_WORK)/synth/synth.log
+
+# One ORFS target of the final top, pinned beside the base top's CPUs
+orfs_final = taskset -c $(FINAL_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/gbe_top_final/config.mk WORK_HOME=$(abspath $(FINAL_WORK)) \
+  FLOW_DIR=$(FLOW_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) $(TOP_HOOKS) \
+  SYNTH_NETLIST_FILES=$(abspath $(FINAL_NETLIST)) SDC_FILE=$(abspath constraints/gbe_top.func.sdc) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  -o $(final_results)/1_2_yosys.v -o $(final_results)/1_2_yosys.sdc $(1)
+final_inputs = flow/common/stage_inputs.sh $(final_results) $(FINAL_NETLIST) constraints/gbe_top.func.sdc gbe_top_final
+final_report = $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1))
+
+.PHONY: synth-final floorplan-final place-final cts-final grt-final route-final eco-final gds-final views-final
+synth-final: $(FINAL_NETLIST)
+floorplan-final: final-views-check $(FINAL_NETLIST)
+	$(final_inputs) && $(call orfs_final,floorplan)
+place-final: final-views-check $(FINAL_NETLIST)
+	$(final_inputs) && $(call orfs_final,place) && $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_place)
+cts-final: final-views-check $(FINAL_NETLIST)
+	$(final_inputs) && $(call orfs_final,cts)
+	[ $(final_results)/4_2_shift_hold.done -nt $(final_results)/4_1_cts.odb ] || { $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=gbe_top.shift.sdc SHIFT_HOLD_MARGIN=15) && touch $(final_results)/4_2_shift_hold.done; }
+	$(call final_report,4_cts)
+grt-final: cts-final
+	$(final_inputs) && $(call orfs_final,grt) && $(call final_report,5_1_grt)
+route-final: cts-final
+	$(final_inputs) && $(call orfs_final,route) && $(call final_report,5_route)
+eco-final: route-final
+	[ $(final_results)/5_4_eco_shift.done -nt $(final_results)/5_2_route.odb ] || { \
+	  cp $(final_results)/5_route.odb $(final_results)/5_route_pre_eco.odb && \
+	  cp $(final_results)/5_route.sdc $(final_results)/5_route_pre_eco.sdc && \
+	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_SDC=gbe_top.shift.sdc ECO_HOLD_MARGIN=15) && \
+	  touch $(final_results)/5_4_eco_shift.done && $(call final_report,5_route); }
+gds-final: eco-final
+	$(call orfs_final,finish)
+	mkdir -p $(FINAL_WORK)/final
+	cp $(final_results)/6_final.def $(FINAL_WORK)/final/gbe_top.def
+	cp $(final_results)/6_final.gds $(FINAL_WORK)/final/gbe_top.gds
+	@echo "gds-final: $(FINAL_WORK)/final/gbe_top.gds"
+
+# Hand-off views of the routed final top, one corner a session
+final_typical_libs = '$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/trie_bank/blocks/trie_bank_typical.lib $$(PARTITION_VIEWS)/aggregator/blocks/aggregator_typical.lib'
+views-final:
+	$(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow ABSTRACT_CORNER=slow)
+	$(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast ABSTRACT_CORNER=fast)
+	$(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$(final_typical_libs))
+	@echo "views-final: $(FINAL_WORK)/blocks"
+
+# Hand-off constraints of the final top
+$(foreach mode,$(HANDOFF_MODES),$(eval handoff-sdc-final-$(mode): ; \
+  $$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/write_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$(mode) \
+    HANDOFF_MODE_SDC=gbe_top.$(mode).sdc HANDOFF_SDC=$(abspath $(FINAL_WORK)/handoff/gbe_top.$(mode).sdc)) > $(FINAL_WORK)/handoff_sdc_$(mode).log 2>&1 \
+    || { tail -20 $(FINAL_WORK)/handoff_sdc_$(mode).log; exit 1; }; \
+  $$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/read_sdc_back.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$(mode)_read \
+    HANDOFF_SDC=$(abspath $(FINAL_WORK)/handoff/gbe_top.$(mode).sdc)) > $(FINAL_WORK)/handoff_sdc_$(mode)_read.log 2>&1 \
+    || { tail -20 $(FINAL_WORK)/handoff_sdc_$(mode)_read.log; exit 1; }; \
+  grep -h '^Read back' $(FINAL_WORK)/handoff_sdc_$(mode)_read.log; \
+  ! grep -h -e 'not found' -e '^\[ERROR' $(FINAL_WORK)/handoff_sdc_$(mode)_read.log || { echo "final top, mode $(mode): objects not found on read-back"; exit 1; }))
+.PHONY: handoff-sdc-final
+handoff-sdc-final: $(addprefix handoff-sdc-final-,$(HANDOFF_MODES))
