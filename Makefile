@@ -8,6 +8,7 @@ all: place
 include tools/synth.mk
 include tools/layout.mk
 include tools/handoff.mk
+include tools/final.mk
 include tools/sim.mk
 include formal/formal.mk
 
@@ -73,3 +74,27 @@ HANDOFF := build/handoff
 handoff: layouts
 	$(MAKE) --no-print-directory handoff-sdc
 	scripts/handoff.sh $(HANDOFF)
+
+# Final revision: the base sources with the patches of eco/ applied, in a
+# copy, so that the base still builds from the tree as it stands
+FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL_BASE_FILES := design.json $(shell find rtl tb model designs -type f)
+build/final/design.json: $(FINAL_PATCHES) $(FINAL_BASE_FILES) scripts/final_design.py
+	@test -n "$(FINAL_PATCHES)" || { echo "final revision: no patch in eco/"; exit 1; }
+	@rm -rf build/final/src
+	@mkdir -p build/final/src
+	@cp -r rtl tb model designs design.json build/final/src/
+	@for patch in $(FINAL_PATCHES); do echo "final revision: applying $$patch"; patch -s -d build/final/src -p1 --forward < $$patch || exit 1; done
+	@python3 scripts/final_design.py build/final/src/design.json $@
+
+# The final top is built on the views that the base top was built on
+FINAL_VIEWS := $(foreach level,trie_bank aggregator,$(addprefix $(level)/blocks/$(level),.lef .gds _slow.lib _typical.lib _fast.lib))
+.PHONY: final-views-check final-layouts
+final-views-check:
+	@for view in $(FINAL_VIEWS); do \
+	  cmp -s build/$$view build/gbe_top/blocks/$$(basename $$view) || { echo "final revision: build/$$view differs from the base top's view"; exit 1; }; \
+	done
+	@echo "final revision: the partitions' views are the base top's"
+final-layouts: layouts
+	$(MAKE) --no-print-directory gds-final
+	$(MAKE) --no-print-directory views-final
