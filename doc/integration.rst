@@ -97,3 +97,18 @@ Every chain inverts at each flop, because the ASAP7 scan flop has only an
 inverted output, so the data at ``scan_out[k]`` is the data at
 ``scan_in[k]`` inverted once per flop of the chain. The chain order is
 written by the layout flow into each level's reports.
+
+Final revision
+--------------
+
+Both revisions are delivered. The final revision adds an eight-entry key
+cache inside the top and keeps the base revision's outline, pins, budgets,
+modes, scan chains and partition databases, and it sends the same words for
+the same rows. At the register port it adds CACHE_CTRL (0x001C) and
+CACHE_HITS (0x0020) and reads revision 1 in CONFIG bits 15:8, by which your
+driver can tell the revisions apart. The base revision reads both new
+addresses as zero. The rules that say when the cache is flushed (at every
+query start, on CACHE_CTRL bit 1 and at reset) await the approval of the
+host driver team. No result depends on them, so a change of them stays
+inside the top and moves no pin. The interface document gives the details
+in its section Final revision: key cache.

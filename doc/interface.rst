@@ -192,7 +192,8 @@ The register port is a four-phase handshake on `csr_clk`:
 
 An access to an unmapped address is acknowledged, writes nothing and reads
 zero. Every address but the seven in the table is unmapped, unaligned ones
-included. Every register is 32 bits wide and word aligned.
+included. The final revision maps two more (section Final revision: key
+cache). Every register is 32 bits wide and word aligned.
 
 =======  ===========  ======  ========  =========================================
 Address  Name         Access  Reset     Content
@@ -305,3 +306,89 @@ without the synchronizers, for capture. Chain *k* runs from `scan_in[k]` to
 top's `csr_clk` registers, chains 12 to 43 the banks (eight each, bank 0
 first) and chains 44 to 63 the aggregator. Each chain holds at most 600
 registers. The chain order is written by the layout flow.
+
+Final revision: key cache
+-------------------------
+
+The final revision holds an eight-entry cache from key and length to group
+code ahead of the banks. A row whose key was already given a code earlier in
+the same query can be served by the cache instead of its trie bank. The
+ports and their timing, the row and output formats, the codes, results,
+spills, end-of-query words, the query sequence, the throughput and the
+resets are those of the base revision, and the engine sends the same words
+for the same rows. You see the cache only in the registers below and in the
+order and timing of words, which neither revision fixes.
+
+Registers
+~~~~~~~~~
+
+The final revision maps two more addresses and reads CONFIG as 0x0110
+(revision 1). In the base revision both addresses are unmapped and read
+zero, so a host driver can tell the revisions apart by CONFIG bits 15:8.
+
+=======  ==========  ======  =====  ================================================
+Address  Name        Access  Reset  Content
+=======  ==========  ======  =====  ================================================
+0x001C   CACHE_CTRL  RW      0x1    bit 0 enable; bit 1 write 1 to flush, reads 0; other bits read 0
+0x0020   CACHE_HITS  RO, WC  0      rows served by the cache
+=======  ==========  ======  =====  ================================================
+
+With CACHE_CTRL.enable clear every row goes to its bank, as in the base
+revision, and CACHE_HITS holds still.
+
+A row is served by the cache, and counted in CACHE_HITS, when all of the
+following hold at its lookup, in the cycle after its transfer:
+
+* CACHE_CTRL.enable is set.
+* An earlier row of the query with the same key and length was given a
+  code (it was not spilled), and that code has reached the cache.
+* The cache has not been flushed since, and the key is still held. A key
+  leaves the cache when eight later fills have been written after it. A
+  fill is written for every row that is given a code while its key is not
+  held.
+
+The first row of every group and every spilled row are never served, so in
+every query CACHE_HITS grows by at most the rows minus the spills minus the
+groups of its end-of-query word. When you send each row only after
+STATUS.busy reads 0, every code has reached the cache before the next
+lookup, and the rules above give the exact count.
+
+Accesses that meet a cache event
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the access cycle defined as in the base revision:
+
+* CACHE_HITS follows the rules of the other counters. It counts a row in
+  the cycle after the row's lookup.
+* A write of CACHE_CTRL.enable applies to lookups from the cycle after the
+  access cycle. Rows looked up before it keep their outcome.
+* A write with bit 1 set flushes the cache at the end of the cycle after the
+  access cycle. Rows looked up up to then may still be served from the old
+  entries.
+* A flush write whose flush falls on a query-start flush gives one flush.
+
+Flush rules (proposed)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   These rules await the approval of the host driver team. No result
+   depends on them.
+
+The cache is emptied in three cases:
+
+* At the start of every query. The flush falls on the edge, after the clear
+  sweep, at which `row_ready` rises for the new query, and on the same edge
+  after the sweep that follows a reset. It is made also while CTRL.enable
+  is clear, and a rise of `row_ready` inside a query flushes nothing.
+* When CACHE_CTRL is written with bit 1 set.
+* At `rst_n`.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+`rst_n` alone empties the cache, sets CACHE_CTRL to 0x1 and clears
+CACHE_HITS. `csr_rst_n` alone leaves the cache running, and a write of
+CACHE_CTRL that meets it is performed once or dropped, like every access.
+The minimum lengths of both resets are unchanged. The cache's registers are
+on chains 0 to 10, and every chain still holds at most 600 registers.

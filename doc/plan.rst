@@ -20,7 +20,8 @@ aggregator     aggregator   1          21,000                8 ``fakeram_256x128
 =============  ===========  =========  ====================  ====================
 
 The banks are ``u_bank0`` to ``u_bank3`` and the aggregator is
-``u_aggregator``. Both partitions are hardened and placed in the top as
+``u_aggregator``. The final revision adds about 4,000 cells to the top
+(section Final revision: key cache). Both partitions are hardened and placed in the top as
 macros. Each SRAM, clock gate and synchronizer sits behind a wrapper:
 ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_cell`` and
 ``reset_sync``. Common widths, depths, kinds and the hash functions are in
@@ -405,3 +406,532 @@ top-level nets (see the run records). The outlines are set at RTL freeze
 from the scan-inserted netlists at 52% in the banks and 50% in the
 aggregator: the layout flow's own document gives the derivation and the
 current figures.
+
+Final revision: key cache
+-------------------------
+
+The final revision adds an eight-entry cache from key and length to group
+code in the top, between the row ingress and the dispatch. A row whose key
+the cache holds skips its bank and reaches the aggregator through the merge
+as a fifth source. A row that misses goes to its bank as in the base
+revision, and the bank's update return fills the cache. For every row
+sequence the output words, codes, results and query counts are those of the
+base revision, so the cache changes only the path of a row and the time at
+which its word leaves. The ports, the outline and the pins of every level
+stay as they are, and the partitions keep their base databases. The
+registers that the revision adds are given in the interface document
+(section Final revision: key cache).
+
+Hit path
+~~~~~~~~
+
+The lookup is made in the cycle in which the ingress captures the row, ahead
+of the dispatch. The masked key and the length are compared with every
+entry, and the result, a hit bit and the 11-bit code, is written into the
+ingress buffer with the row. At the head of the buffer a miss goes to its
+bank while that bank has credit, as before, and a hit goes into the hit
+queue while the queue has room. A head that its destination cannot take
+waits, and the rows behind it wait too.
+
+A hit bypasses its bank. The base revision's results still hold, for these
+reasons:
+
+* A hit's key has already come back from its bank as an update in this
+  query, so its path is in the trie at all four levels. Its walk would
+  match at every level and write nothing. The trie changes only with the
+  rows that insert, and these still reach their bank in the same order, so
+  every later key gets the code that it gets in the base revision.
+* The bank keeps no count of rows. The row and spill counts of the
+  end-of-query word are made by the aggregator from the words that it
+  receives, and a hit reaches it as an update word. ROWS counts at the pins.
+* A key that spilled never returns an update, so it never fills the cache.
+  Each of its rows still reaches its bank and spills at the same level.
+* Rows of different banks already reach the aggregator in a free order, and
+  the accumulation does not depend on it. Results leave only after the
+  drain, so every spill still leaves before the first result. The wait phase
+  counts aggregator credits, which a hit word returns like any other word.
+
+Sending a hit to its bank as well would give the aggregator two words for
+one row, or need a filter on the bank's returns, and it would spend the
+bank's bandwidth that the cache saves.
+
+A hit word carries the kind update, the code and both measures. Its key,
+length, reason and level are zero, because the aggregator reads only the
+kind, code and measures of an update.
+
+Entries and lookup
+~~~~~~~~~~~~~~~~~~
+
+An entry has 81 bits:
+
+=====  ======  ==========================================
+Bits   Field   Content
+=====  ======  ==========================================
+63:0   key     masked key, as the bank returned it
+67:64  length  0 to 8
+78:68  code    ``{bank, bucket, way}``
+79     valid
+80     parity  query parity of the fill
+=====  ======  ==========================================
+
+An entry matches a row when it is valid, its parity equals the current query
+parity, and its key and length equal the row's masked key and length. A row
+with a length above 8 never matches, since no entry holds one. The compare
+and the code select read the entries as they are in the lookup cycle, so a
+write at the end of that cycle is not seen. A match is a hit only while
+CACHE_CTRL.enable is set.
+
+At most one entry can match. Within a query a key has one code and a code
+one key, a fill never writes a code that a valid entry of the current
+parity holds, and entries of the other parity never match. The code is
+therefore selected by an AND-OR of the eight entries, without priority.
+
+Fill and replacement
+~~~~~~~~~~~~~~~~~~~~
+
+Fills come only from the banks' update returns, taken at the output of merge
+stage 2, where the word carries the code ``{bank, node}`` with its key and
+length. Spills, rebuilt keys and done words never fill, and neither do hit
+words, which join the merge after stage 2. The word is loaded into the fill
+register in the west strip together with the query parity of that cycle,
+and in the next cycle it is written, unless one of these holds:
+
+* a valid entry of the current parity holds the same code, so the key is
+  already in the cache,
+* its parity differs from the current query parity,
+* a flush takes effect at the end of that cycle.
+
+A written fill replaces the entry at the replacement pointer, whatever it
+holds, and the pointer moves on by one, from 7 back to 0. The pointer is 0
+after reset and after every flush, and a dropped fill leaves it where it is.
+Valid bits are cleared only all together, so this round-robin order fills
+the invalid entries first without a search. Fills go on while
+CACHE_CTRL.enable is clear.
+
+Query parity
+~~~~~~~~~~~~
+
+The query parity P is one flop in the cache. It is 0 after reset and inverts
+at every query start, at the edge defined in the flush rules below, so the
+first query after reset runs with P = 1. Entries and fills carry it, and a
+lookup matches only entries of the current P.
+
+The banks' ports cannot carry P, so a fill takes the P of the cycle in which
+its return leaves merge stage 2. That is the P of the row's own query,
+because the rows of two queries are never in the engine together. The wait
+phase ends only when every row of the query has reached the aggregator, and
+rows of the next query are accepted only after the drain (at least 512
+cycles) and the clear sweep (256 cycles).
+
+The parity keeps an entry filled in query N from matching in query N+1, and
+it drops a fill that is on its way at a query start. It is one bit, so an
+entry of query N would match again in query N+2. Stale codes are therefore
+kept out by the parity together with one flush in every query, made at any
+point from the acceptance of the query's last row to the first lookup of
+the next query. The parity covers the fills that land after such a flush,
+and the flush removes them before the parity comes round again. Without the
+parity the flush would have to wait for the query's last fill, as the
+proposed rule below does. Under that rule no fill can be on its way at a
+query start, so the check on fills drops nothing in normal operation, and a
+testbench reaches it only by forcing the parity bit of the fill register.
+
+Flush rules (proposed)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   These rules await the approval of the host driver team. No result
+   depends on them as long as one flush falls in every query between the
+   acceptance of its last row and the first lookup of the next query
+   (section Query parity). A change within that window touches only this
+   subsection, the flush bit of CACHE_CTRL and the flush block of the
+   cache.
+
+A flush clears every valid bit and sets the replacement pointer to 0 at the
+end of the cycle in which it takes effect. It takes effect in three cases:
+
+* At query start, on the edge that ends the first cycle of the run phase
+  after the init sweep or the clear sweep. This is the edge at which
+  ``row_ready`` rises for the new query when CTRL.enable is set. The flush
+  is made on that edge also when CTRL.enable is clear, and a rise of
+  ``row_ready`` inside a query, after back-pressure or after CTRL.enable is
+  set again, flushes nothing. P inverts on the same edge, and that
+  inversion is not part of the proposal.
+* On command, when CACHE_CTRL is written with bit 1 set, at the end of the
+  cycle after the access cycle. P does not change.
+* At reset, with the rest of the core.
+
+A flush leaves every row that has already been looked up as it is. A hit in
+the ingress buffer or in the hit queue keeps its code, which holds for the
+whole query.
+
+The query start runs as follows, with x the first cycle of the run phase:
+
+=======  ===================================================================
+Cycle    Event
+=======  ===================================================================
+x-1      phase clear (or init), sweep done, every bank idle
+x        phase run, after a cycle in another phase, so the cache flushes
+end x    valid bits and pointer cleared, P inverted, ``row_ready`` loaded
+x+1      ``row_ready`` high if CTRL.enable is set, first row can transfer
+x+2      first lookup of the query, against an empty cache
+=======  ===================================================================
+
+A command runs as follows, with a the access cycle:
+
+=======  ===================================================================
+Cycle    Event
+=======  ===================================================================
+a        CACHE_CTRL written, lookups see the old entries, the fill is written
+a+1      flush pulse, lookups see the old entries, the fill is dropped
+end a+1  valid bits and pointer cleared
+a+2      lookups see an empty cache, the fill from stage 2 in a+1 is written
+=======  ===================================================================
+
+Merge with five sources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge grants one source a cycle among the four banks and the hit queue
+(source 4), round robin after the last grant, only to a source with a word
+available and only while the aggregator credit count is not zero. The hit
+queue pulses ``hit_avail`` once for every word that it takes, as a bank
+pulses ``ret_avail``, and the merge counts these words as it counts a
+bank's. A source with a word available now waits for at most four grants
+to the other sources.
+
+The third merge level is stage 3, a registered 2:1 select like the others.
+Its left input is the stage 2 output, carrying the banks' words, and its
+right input is the hit path. Its register drives the aggregator's ``in_``
+ports. Stage 3 never receives two words in one cycle, because every source's
+word reaches its input exactly five cycles after the grant decision and
+there is one grant a cycle. The hit path takes its five cycles from these
+registers: the grant register in the spine, a grant sample and a grant delay
+in the west strip, the hit output register into which the queue head is
+popped, and the hit arrival register at the east end of the middle channel.
+The grant is delayed rather than the word, since a one-bit register costs
+less than a word register.
+
+The grant-to-credit loop is 10 registers for both kinds of source:
+
+* bank: grant, bank port, ``ret_``, stage 1, stage 2, stage 3, aggregator
+  port, FIFO pop, credit, top port
+* hit queue: grant, grant sample, grant delay, hit output, hit arrival,
+  stage 3, aggregator port, FIFO pop, credit, top port
+
+The aggregator's input FIFO holds 12 words, which covers the loop, so the
+merge still sends one word every cycle and the aggregator's database does
+not change.
+
+The hit queue holds ``HIT_DEPTH`` = 8 words of 107 bits (code, measure A,
+measure B). Its loop, from a push to the push that the freed entry allows,
+is 7 registers: ``hit_avail``, the merge's pulse register, the available
+count, the grant, the grant sample, the grant delay and the queue count. Eight
+words therefore take a hit every cycle, as a single hot group needs. The
+room flag of the queue is a register, to keep the dispatch off the
+``row_ready`` path, which is the top's tightest path.
+
+Cycle by cycle
+~~~~~~~~~~~~~~
+
+A hit, with the row transferred at the pins at the end of cycle 0, every
+queue empty and the merge idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Event
+   * - 1
+     - west strip
+     - Row captured, key masked, lookup. Row, hit bit and code written into
+       the ingress buffer.
+   * - 2
+     - west strip
+     - Row at the head of the buffer, pushed into the hit queue.
+   * - 3
+     - west strip
+     - ``hit_avail`` pulse.
+   * - 4
+     - spine
+     - Pulse registered in the merge.
+   * - 5
+     - spine
+     - Available count 1, grant decision, aggregator credit taken.
+   * - 6
+     - spine
+     - Grant register.
+   * - 7
+     - west strip
+     - Grant sample.
+   * - 8
+     - west strip
+     - Grant delay, queue head popped at the end of the cycle.
+   * - 9
+     - west strip
+     - Hit output register drives the middle channel.
+   * - 10
+     - spine
+     - Hit arrival register, the right input of stage 3.
+   * - 11
+     - spine
+     - Stage 3 register on the aggregator's ``in_`` ports.
+
+A miss reaches its bank as in the base revision. Its update return, with the
+grant decision in cycle t, fills the cache:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Event
+   * - t+1
+     - spine
+     - Grant register.
+   * - t+2
+     - bank
+     - Grant sampled at ``ret_grant``.
+   * - t+3
+     - bank
+     - Word on the ``ret_`` ports.
+   * - t+4
+     - spine
+     - Stage 1.
+   * - t+5
+     - spine
+     - Stage 2 with the code, the left input of stage 3 and the fill tap.
+   * - t+6
+     - spine, west strip
+     - Stage 3 register. Fill register with the P of cycle t+5, checked and
+       written at the end of the cycle.
+   * - t+7
+     - west strip
+     - Lookups see the new entry.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A fill and a lookup of the same key in one cycle
+     - The lookup reads the entries before the fill and misses. The row goes
+       to its bank, which returns the same code, and the row's own fill is
+       then dropped as already held.
+   * - A lookup hits the entry that a fill replaces in the same cycle
+     - Hit with the old entry's code, read before the write. That code holds
+       for the whole query.
+   * - A fill whose code a valid entry of the current parity holds
+     - Dropped, and the pointer stays.
+   * - A fill in the cycle in which a flush takes effect
+     - Dropped. The next fill is written into entry 0.
+   * - A lookup in the cycle in which a flush takes effect
+     - Sees the entries before the flush.
+   * - A query start and a flush command in one cycle
+     - One flush, and P inverts once.
+   * - A fill at a query start
+     - Cannot occur, because the last update return of a query leaves stage
+       2 more than 768 cycles earlier. A forced one is dropped by its parity.
+   * - A flush or a change of CACHE_CTRL.enable while hits wait in the
+       ingress buffer or the hit queue
+     - They stay hits with their codes.
+   * - A bank word and a hit word for stage 3 in one cycle
+     - Cannot occur, as shown above.
+   * - Hit queue full
+     - The head waits, with the rows behind it, as for a bank without credit,
+       and ``row_ready`` falls by the ingress buffer rule.
+   * - Two entries match one lookup
+     - Cannot occur (section Entries and lookup). The testbench asserts it.
+   * - ``rst_n`` during a flush or during cache traffic
+     - The cache empties (section Resets below).
+   * - ``csr_rst_n`` during a flush command
+     - The write is performed once or dropped, by the register port rules of
+       the base revision, and never repeated.
+
+Resets
+~~~~~~
+
+The cache, the hit queue and the hit path are on the west strip's and the
+spine's core resets, which are released in the same cycle. ``rst_n`` alone
+empties them: every entry invalid, pointer 0, P 0, the hit queue and the
+hit registers empty. Rows held there are lost like every row in flight.
+CACHE_CTRL returns to its reset value and CACHE_HITS to 0. A flush is a
+single edge, so a reset at any time around a flush leaves the same empty
+cache. ``csr_rst_n`` alone leaves the cache running. The minimum length of
+either reset does not change, because every new register is cleared in the
+first cycle of its region's reset.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model takes the revision as a switch, the argument
+``key_cache`` of its constructor (0 for the base revision, 1 for the final
+one), which the testbench sets from the plusarg ``+key_cache``. The switch
+changes no expected output word. With it set, the model does the following:
+
+* It expects revision 1 in CONFIG and maps CACHE_CTRL and CACHE_HITS with
+  their reset values and the effects of their writes.
+* It keeps a shadow cache of eight entries under the rules of this section,
+  in which each row is looked up and, when it is given a code while its key
+  is not held, filled before the next row.
+* It gives for each query the hits of the shadow cache and the bound rows
+  minus spills minus groups.
+
+The testbench expects the shadow figure in CACHE_HITS in runs that send each
+row only after STATUS.busy reads 0, at most the bound in every other run,
+and no hit while CACHE_CTRL.enable is clear. The model does not time the
+fills, so it gives no exact figure for rows sent back to back.
+
+Sizes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 12 14
+
+   * - Part
+     - Place
+     - Flops
+     - Other cells
+   * - entries (8 x 81), pointer and P
+     - west strip
+     - 652
+     - 810
+   * - fill register and write
+     - west strip
+     - 81
+     - 160
+   * - hit queue (8 x 107) with its pointers, count and room flag
+     - west strip
+     - 867
+     - 470
+   * - hit output, grant sample and delay, ``hit_avail``
+     - west strip
+     - 111
+     - 20
+   * - ingress buffer slots (3 x 12), hit event, query start
+     - west strip
+     - 38
+     - 60
+   * - hit arrival, fifth source, stage 3
+     - spine
+     - 298
+     - 220
+   * - CACHE_CTRL and CACHE_HITS
+     - north strip
+     - 34
+     - 130
+   * - total
+     -
+     - 2,081
+     - 1,870
+
+The other cells are counted gate by gate at about 0.1 um2 each, as in the
+base top's synthesis. They hold the eight 68-bit lookup compares (about
+740), the 8:1 read select of the hit queue, the select of stage 3 and 17
+clock gates, one for each entry, each hit queue word and the hit output
+register. The revision comes to about 3,950 cells, or about 950 um2 with the
+flops as ``SDFH``. With the 10,801 cells of the base top's synthesis (table
+above) the final top comes to about 14,750, near the 14,000 planned, and
+the placed cells of all levels to about 109,500 of the 111,000 planned.
+
+Every new flop is on ``clk``, so it joins chains 0 to 10, and chain 11 on
+``csr_clk`` is unchanged. The chain report of the base top's layout
+(``top-route-2``, as signed off in ``top-signoff-2``) lists 4,183 ``clk``
+flops in those chains (ten of 381 and one of 373). With the
+revision's 2,081 they hold 6,264, at most 570 a chain against the limit of
+600, so the 64 scan ports are enough. The revision could add up to 2,417
+flops on ``clk`` before a chain passes the limit. The new flops have no
+crossing, so ``SCAN_END_AVOID`` stays as it is.
+
+Floorplan
+~~~~~~~~~
+
+The final top uses the base floorplan unchanged: outline, pins, partition
+placement, power grid, pass band and its repeater rows. The numbers below
+are die coordinates in um, read from the final DEF of ``top-route-2``.
+
+The west strip runs from x 2.16 to 45.36, and the row pins take y 103 to
+223 on the west edge. The middle channel runs from y 157.68 to 168.48
+between ``u_bank1`` and ``u_bank2``, and it meets the spine (x 233.71 to
+244.51) at the middle of the aggregator's ``in_`` pins. The cache's west
+part, about 790 um2 of cells, is placed in the west strip between y 118 and
+208, between the ingress and the channel's west end. Those rows hold
+3,713 um2 of sites and 554 um2 of cells today, so with the cache they are
+about 36% full, under the placement density of 55%. The hit arrival
+register, the fifth source and stage 3, about 130 um2, go in the spine at
+the channel's east end, next to the aggregator's ``in_`` pins.
+
+The channel carries 190 wires: the hit word (108), the fill tap (80), the
+grant and ``hit_avail``. Each runs about 190 um from a register at one end
+to a register at the other, on M4 and M6, the channel's horizontal layers.
+Under the pass band (x 169.39 to 229.39) they keep to the channel's rows
+outside the seven repeater rows, and they never use M7. Outside those rows
+the channel offers about 180 M4 and 120 M6 tracks. An Elmore estimate with
+the platform's M4 values and a x4 driver gives about 0.25 ns of slew at the
+far end, under the data slew limit of 0.32 ns, so the buses need no
+repeater and the channel's cut rows stay cut.
+
+RTL plan
+~~~~~~~~
+
+The base RTL stays as it is, and the revision is a patch that make applies to
+a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Change
+   * - ``rtl/top_key_cache.sv`` (new)
+     - Entries, lookup, fill and replacement, query parity, the flush block,
+       the hit queue, the grant sample and delay and the hit output
+       register. Instance ``u_key_cache`` on the west strip's reset.
+   * - ``rtl/top_ingress.sv``
+     - Lookup in the capture cycle, hit bit and code in the buffer slot,
+       dispatch of hits into the hit queue.
+   * - ``rtl/top_merge.sv``
+     - Fifth source, hit arrival register, stage 3 and the fill tap at the
+       stage 2 output.
+   * - ``rtl/top_csr_core.sv``
+     - CACHE_CTRL, CACHE_HITS and the registered flush pulse.
+   * - ``rtl/gbe_pkg.sv``
+     - ``CACHE_ENTRIES`` = 8, ``HIT_DEPTH`` = 8, the two register
+       addresses and ``REVISION`` = 1.
+   * - ``rtl/gbe_top.sv``
+     - The cache instance and its wiring.
+
+The flush rules are one small always block in ``top_key_cache``, which makes
+the flush pulse from the query start and the command. The valid bits and
+the pointer take that pulse, and P takes the query start alone. The cache
+finds the query start itself, as the run phase after a cycle in another
+phase, so ``top_query`` does not change.
+
+The paths that the revision adds, in the order of their expected slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Plan
+   * - ingress dispatch
+     - The stored hit bit selects between the hit queue's registered room
+       flag and the bank credit, one select ahead of the ``row_ready`` path.
+   * - lookup
+     - Capture register, key mask, eight 68-bit compares and the code
+       select into the ingress buffer, about 12 gate levels.
+   * - fill write
+     - Fill register, eight 11-bit code compares, the drop decision and the
+       entries' clock gate enables.
+   * - middle channel
+     - Register, driver and about 190 um of M4 or M6 into a register.
+   * - stage 3
+     - 2:1 select into the register on the aggregator's ports.
