@@ -33,6 +33,11 @@ ci:
 targets:
 	python3 scripts/check_targets.py
 
+# Placed cells of every level by cause
+.PHONY: census
+census:
+	python3 scripts/cell_census.py
+
 # Protocol models, outside CI
 model:
 	model/protocol/run_models.sh
