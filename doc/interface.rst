@@ -284,6 +284,12 @@ Reset          Minimum length                        Both clocks
   invented by the engine.
 * The core keeps processing rows.
 
+The synchronizers set how soon each port falls. With `test_mode` low,
+`row_ready` falls at the third rising edge of `clk` after `rst_n` falls,
+and a `csr_ack` that the host still holds with `csr_req` falls at the third
+rising edge of `csr_clk` after `csr_rst_n` falls. With `test_mode` high both
+fall at the first edge.
+
 After either reset ends, an access may start in the first `csr_clk` cycle.
 It is performed once, when both domains are out of reset.
 

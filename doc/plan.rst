@@ -162,7 +162,10 @@ while the aggregator credit counter is not zero. The bank registers the
 grant, pops its output FIFO in the next cycle into its ``ret_`` registers,
 and the merge registers the word in the cycle after. Grants rotate round
 robin among the banks that have words, so a single bank with words gets a
-grant every cycle.
+grant every cycle. A bank with a word available waits for at most three
+grants to other banks. While every bank holds spilled rows, the spill words
+therefore leave the engine in the banks' turn, and no bank sends four in a
+row.
 
 Trie bank
 ---------
@@ -266,7 +269,9 @@ With a rotating hot set of ``COMBINE_DEPTH`` + 1 groups every row misses and
 evicts. The queue head then waits whenever its SRAM is being written, about
 one cycle in eight, so the eviction rate is 75% to 100% of the row rate.
 This case lies outside the throughput requirement, whose hot set fits the
-buffer.
+buffer. A hot set that fits evicts nothing once its groups are in the buffer,
+so it keeps one row per cycle even when all its accumulators lie in one
+SRAM.
 
 Top
 ---

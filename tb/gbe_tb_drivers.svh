@@ -340,6 +340,7 @@
     pass_words = 0;
     pass_credits = 0;
     csr_ack_before = 1'b0;
+    spill_order_on = 0;
     scoreboard_reset();
     clear_bounds();
     #(150.0);

@@ -41,6 +41,25 @@
   // Register port sample
   logic csr_ack_before;
 
+  // Bank order of spill words
+  bit spill_order_on;
+  int spill_order_count;
+  int spill_last_bank;
+  int spill_run;
+  int spill_run_max;
+
+  // Follow runs of spill words from one bank
+  function automatic void note_spill_bank(input word_t word);
+    int bank;
+    bank = int'(bank_hash(word[65:2], word[69:66]));
+    spill_run = (spill_order_count > 0 && bank == spill_last_bank) ? spill_run + 1 : 1;
+    if (spill_run > spill_run_max) begin
+      spill_run_max = spill_run;
+    end
+    spill_last_bank = bank;
+    spill_order_count++;
+  endfunction
+
   // Clear the model and counts, as a core reset does
   function automatic void scoreboard_reset();
     if (model == null) begin
@@ -65,6 +84,9 @@
     case (word[1:0])
       OUT_SPILL: begin
         events[EV_SPILLS]++;
+        if (spill_order_on) begin
+          note_spill_bank(word);
+        end
         if (head.pending_result_count != head.groups && head.closed) begin
           fail($sformatf("spill after a result of query %0d: %s", head.number, describe(word)));
         end else if (!head.take(word)) begin

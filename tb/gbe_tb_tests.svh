@@ -90,6 +90,7 @@
       $display("FIGURE sustained_end_ns %0d", longint'($realtime));
       stress_banks(2);
       run_spill_query(3);
+      run_shared_sram_query(4);
     end
   endtask
 
@@ -744,6 +745,48 @@
     wait_queries(query, 20000);
   endtask
 
+  // Hot set whose accumulators share one SRAM
+  // A set that fits the combining buffer never evicts after its first rows,
+  // so the shared SRAM must not hold back the row rate. The groups come in
+  // turn, two rows each, from one bank so that they keep their order. A
+  // buffer that lost one entry would miss on about half of these rows.
+  task automatic run_shared_sram_query(input int query);
+    logic [KEY_W-1:0] hot [$];
+    logic [BANK_W-1:0] bank;
+    int sram;
+    int pick;
+    longint cycles;
+
+    planner = new();
+    bank = BANK_W'($urandom);
+    sram = $urandom_range(7);
+    $display("Fourth query: hot set of %0d groups of bank %0d in SRAM %0d, no new key after the first rows",
+             COMBINE_DEPTH, bank, sram);
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      hot.push_back(pick_key(bank, sram, -1, 256));
+      send_row(random_row(hot[i], 8, 0));
+    end
+    wait_rows_sent(2000);
+    wait_cycles(100);
+
+    // Measure the rate over the hot rows alone
+    rate_rows = 0;
+    rate_on = 1;
+    for (int i = 0; i < 1600; i++) begin
+      pick = (i / 2) % COMBINE_DEPTH;
+      send_row(random_row(hot[pick], 8, i == 1599));
+    end
+    wait_rows_sent(20000);
+    rate_on = 0;
+    wait_queries(query, 20000);
+    planner = null;
+    cycles = rate_last - rate_first + 1;
+    $display("Measured %0d hot rows in %0d cycles", rate_rows, cycles);
+    if (100 * rate_rows < 99 * cycles) begin
+      fail($sformatf("hot set of one SRAM took %0d rows in %0d cycles", rate_rows, cycles));
+    end
+  endtask
+
   // Bypass: one new key three times back to back on an empty trie
   task automatic replay_bypass(input int query);
     logic [KEY_W-1:0] key;
@@ -941,6 +984,32 @@
     wait_queries(2, 40000);
     out_low_pct = 0;
     row_gap_pct = 0;
+    run_contention_query(3);
+  endtask
+
+  // Spills of every bank in turn, backed up behind out_ready
+  // Grants rotate among the banks with words, so while every bank is backed
+  // up no bank sends BANKS spill words in a row.
+  task automatic run_contention_query(input int query);
+    logic [LEN_W-1:0] length;
+    $display("Query %0d: length spills of the four banks in turn, held behind out_ready", query);
+    out_hold_low = 1;
+    for (int i = 0; i < 240; i++) begin
+      length = LEN_W'($urandom_range(15, 9));
+      send_row(random_row(bank_key(BANK_W'(i % BANKS), length), length, i == 239));
+    end
+    wait_cycles(400);
+    spill_order_count = 0;
+    spill_run_max = 0;
+    spill_order_on = 1;
+    out_hold_low = 0;
+    wait_rows_sent(20000);
+    wait_queries(query, 20000);
+    spill_order_on = 0;
+    $display("Longest run of one bank: %0d of %0d spill words", spill_run_max, spill_order_count);
+    if (spill_run_max >= BANKS) begin
+      fail($sformatf("%0d spill words of one bank in a row with every bank backed up", spill_run_max));
+    end
   endtask
 
   // Send a short query and check it ends
@@ -1042,6 +1111,83 @@
     wait_queries(3, 20000);
     csr_expect(REG_QUERIES, 32'h1);
     csr_expect_counter(EV_ROWS);
+
+    // Each reset alone, through its synchronizer and then straight from its pin
+    $display("Reset latency with test_mode low");
+    wait_row_ready(2000);
+    core_reset_latency(3);
+    csr_reset_latency(3);
+    csr_write_reg(REG_CTRL, 32'h1);
+    wait_row_ready(2000);
+    $display("Reset latency with test_mode high");
+    test_mode = 1'b1;
+    core_reset_latency(1);
+    csr_reset_latency(1);
+    csr_write_reg(REG_CTRL, 32'h1);
+    wait_row_ready(2000);
+    test_mode = 1'b0;
+    run_short_query(20, queries_done + 1);
+  endtask
+
+  // Count clk edges from the fall of rst_n to the fall of row_ready
+  task automatic core_reset_latency(input int expected);
+    int edges;
+    edges = 0;
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      begin
+        @(negedge rst_n);
+        while (row_ready === 1'b1 && edges < 6) begin
+          @(posedge clk);
+          #(period_ns * 0.2);
+          edges++;
+        end
+      end
+    join
+    $display("row_ready fell at clk edge %0d after rst_n", edges);
+    if (edges != expected) begin
+      fail($sformatf("row_ready fell at clk edge %0d after rst_n, expected %0d", edges, expected));
+    end
+  endtask
+
+  // Count csr_clk edges from the fall of csr_rst_n to the fall of a held csr_ack
+  task automatic csr_reset_latency(input int expected);
+    int edges;
+    int waited;
+
+    // Hold an acknowledged read with csr_req high
+    @(posedge csr_clk);
+    #(2.0);
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = REG_CONFIG;
+    waited = 0;
+    while (csr_ack !== 1'b1 && waited < 200) begin
+      @(posedge csr_clk);
+      waited++;
+    end
+    if (csr_ack !== 1'b1) begin
+      fail("no csr_ack for the held read");
+      csr_req = 1'b0;
+      return;
+    end
+
+    // Reset with the request still up
+    #(2.0);
+    csr_rst_n = 1'b0;
+    edges = 0;
+    while (csr_ack === 1'b1 && edges < 6) begin
+      @(posedge csr_clk);
+      #(2.0);
+      edges++;
+    end
+    csr_req = 1'b0;
+    #(CSR_RESET_NS);
+    csr_rst_n = 1'b1;
+    $display("csr_ack fell at csr_clk edge %0d after csr_rst_n", edges);
+    if (edges != expected) begin
+      fail($sformatf("csr_ack fell at csr_clk edge %0d after csr_rst_n, expected %0d", edges, expected));
+    end
   endtask
 
   // Bring the completed access count to a parity
