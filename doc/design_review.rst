@@ -43,8 +43,8 @@ First review
    * - R5
      - A key cache fill from query N lands after the flush and serves a stale code in query N+1.
      - high
-     - Final revision: flush when ``row_ready`` rises after the clear sweep, fill only from update returns, and tag entries and fills with the query parity.
-     - Final revision, not built yet: back-to-back queries with a stalled bank.
+     - Final revision: flush when ``row_ready`` rises after the clear sweep, and fill only from update returns. The query parity first planned with it was dropped (K2).
+     - Final revision, runs cache_flush (a key whose code differs between two queries) and cache_hits.
    * - R6
      - Without via stacks in the pass band, the bank's M6 straps under it are fed from its edges, and neither level counts that drop.
      - high
@@ -123,3 +123,60 @@ Second review
      - high
      - Via stacks stay at regular pitch inside the band, with the pass wires routed between them. One list of stack positions feeds the top's grid and the banks' IR runs.
      - ``make feed-points`` reads the stack positions from the top's database for both partitions' IR runs (signoff-3), and the top's own run uses the same grid (top-signoff-2).
+
+Key cache review
+----------------
+
+The final revision's key cache was reviewed in the same way before its RTL
+was written, from the requirements and the plan's section Final revision:
+key cache. The runs named here are runs of the final revision's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Every new flop was said to reset, but the entries, hit queue words and hit output load through clock gates from a shared bus, so about 1,600 reset gates were missing from the cell count.
+     - medium
+     - Only the 72 control flops reset, and they are listed. Data fields are don't-care while their valid bit or count is low, and the reset lengths stand.
+     - Runs cache_resets and resets (rst_n alone during hit traffic, then an empty cache), synthesis of the final top.
+   * - K2
+     - P inverts only on the edge that clears every valid bit, so every valid entry has the current parity and the parity compares are constant. Their mutants survive every test.
+     - medium
+     - The parity is dropped. Under the proposed flush rule no state reaches it, and the testbench cannot force it from the ports. A rule that flushes earlier brings it back, as the plan says.
+     - Runs cache_flush (a key whose code differs between two queries, no stale hit) and the mutants of the final top.
+   * - K3
+     - A west-end register up to 45 um from the channel makes a net of about 275 um, whose slew passes the 0.32 ns limit.
+     - medium
+     - The channel-end registers are fenced to boxes at the mouths (at most about 240 um a net), and the hit word goes on M6.
+     - Global route of the final top, slew of the channel nets (not run yet).
+   * - K4
+     - A CACHE_CTRL write while a row is on its way can land before or after its lookup or fill, so an exact CACHE_HITS check fails falsely.
+     - medium
+     - CACHE_CTRL writes, like rows, are made only while STATUS.busy reads 0 for the exact count. Otherwise only the bound is checked.
+     - Runs cache_hits (paced, exact) and cache_registers (writes during traffic, bound).
+   * - K5
+     - A flush written as 0x2 also clears enable, and every later row misses.
+     - low
+     - A CACHE_CTRL write sets enable from bit 0 in the same access, and 0x3 flushes with the cache kept on.
+     - Run cache_flush (0x3 then hits, 0x2 then none).
+   * - K6
+     - The final top's synthesized count was compared with a placed budget, and the placed total was understated.
+     - low
+     - Placed counts use the Levels table's basis: about 28,000 for the final top and 122,500 for all levels against 111,000. The excess comes from the base, and neither budget holds.
+     - Synthesis of the final top (cell count). The placed count waits for its layout.
+   * - K7
+     - The spine's room for stage 3 and the hit arrival register was not checked.
+     - low
+     - Over the aggregator's ``in_`` pins and 20 um on each side the spine holds 1,134 um2 of sites and 389 um2 of cells, about 46% with the revision.
+     - Placement of the final top (not run yet).
+   * - K8
+     - The lookup was counted at 12 gate levels, and a recount gives 14 to 15.
+     - low
+     - The plan counts 15 levels and about 0.25 ns of slack. The valid bit enters the compare tree from its register.
+     - Synthesis of the final top (worst slack).

@@ -340,7 +340,9 @@ Address  Name        Access  Reset  Content
 =======  ==========  ======  =====  ================================================
 
 With CACHE_CTRL.enable clear every row goes to its bank, as in the base
-revision, and CACHE_HITS holds still.
+revision, and CACHE_HITS holds still. A write of CACHE_CTRL always sets
+enable from bit 0, also when bit 1 asks for a flush, so you write 0x3 to
+flush and keep the cache on. A write of 0x2 flushes it and turns it off.
 
 A row is served by the cache, and counted in CACHE_HITS, when all of the
 following hold at its lookup, in the cycle after its transfer:
@@ -355,9 +357,12 @@ following hold at its lookup, in the cycle after its transfer:
 
 The first row of every group and every spilled row are never served, so in
 every query CACHE_HITS grows by at most the rows minus the spills minus the
-groups of its end-of-query word. When you send each row only after
-STATUS.busy reads 0, every code has reached the cache before the next
-lookup, and the rules above give the exact count.
+groups of its end-of-query word. When you send each row, and write
+CACHE_CTRL, only while STATUS.busy reads 0 and no row is being sent, every
+code has reached the cache before the next lookup, and the rules above give
+the exact count. A write of CACHE_CTRL made while rows are in flight can
+meet a row before or after its lookup or its fill, and then only the bound
+holds.
 
 Accesses that meet a cache event
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -478,7 +478,7 @@ kind, code and measures of an update.
 Entries and lookup
 ~~~~~~~~~~~~~~~~~~
 
-An entry has 81 bits:
+An entry has 80 bits:
 
 =====  ======  ==========================================
 Bits   Field   Content
@@ -487,19 +487,18 @@ Bits   Field   Content
 67:64  length  0 to 8
 78:68  code    ``{bank, bucket, way}``
 79     valid
-80     parity  query parity of the fill
 =====  ======  ==========================================
 
-An entry matches a row when it is valid, its parity equals the current query
-parity, and its key and length equal the row's masked key and length. A row
-with a length above 8 never matches, since no entry holds one. The compare
+An entry matches a row when it is valid and its key and length equal the
+row's masked key and length. A row with a length above 8 never matches,
+since no entry holds one. The compare
 and the code select read the entries as they are in the lookup cycle, so a
 write at the end of that cycle is not seen. A match is a hit only while
 CACHE_CTRL.enable is set.
 
 At most one entry can match. Within a query a key has one code and a code
-one key, a fill never writes a code that a valid entry of the current
-parity holds, and entries of the other parity never match. The code is
+one key, a fill never writes a code that a valid entry holds, and every
+entry is invalid at the start of a query. The code is
 therefore selected by an AND-OR of the eight entries, without priority.
 
 Fill and replacement
@@ -509,12 +508,10 @@ Fills come only from the banks' update returns, taken at the output of merge
 stage 2, where the word carries the code ``{bank, node}`` with its key and
 length. Spills, rebuilt keys and done words never fill, and neither do hit
 words, which join the merge after stage 2. The word is loaded into the fill
-register in the west strip together with the query parity of that cycle,
-and in the next cycle it is written, unless one of these holds:
+register in the west strip, and in the next cycle it is written, unless one
+of these holds:
 
-* a valid entry of the current parity holds the same code, so the key is
-  already in the cache,
-* its parity differs from the current query parity,
+* a valid entry holds the same code, so the key is already in the cache,
 * a flush takes effect at the end of that cycle.
 
 A written fill replaces the entry at the replacement pointer, whatever it
@@ -524,32 +521,26 @@ Valid bits are cleared only all together, so this round-robin order fills
 the invalid entries first without a search. Fills go on while
 CACHE_CTRL.enable is clear.
 
-Query parity
-~~~~~~~~~~~~
+Stale codes
+~~~~~~~~~~~
 
-The query parity P is one flop in the cache. It is 0 after reset and inverts
-at every query start, at the edge defined in the flush rules below, so the
-first query after reset runs with P = 1. Entries and fills carry it, and a
-lookup matches only entries of the current P.
+A code is valid only in its own query, so no entry may survive into the
+next one. The flush at every query start (section Flush rules) clears every
+entry, and no fill can arrive after it: the rows of two queries are never in
+the engine together, because the wait phase ends only when every row of the
+query has reached the aggregator, and the next query starts only after the
+drain (at least 512 cycles) and the clear sweep (256 cycles). The last fill
+of a query is therefore written more than 768 cycles before that flush.
 
-The banks' ports cannot carry P, so a fill takes the P of the cycle in which
-its return leaves merge stage 2. That is the P of the row's own query,
-because the rows of two queries are never in the engine together. The wait
-phase ends only when every row of the query has reached the aggregator, and
-rows of the next query are accepted only after the drain (at least 512
-cycles) and the clear sweep (256 cycles).
-
-The parity keeps an entry filled in query N from matching in query N+1, and
-it drops a fill that is on its way at a query start. It is one bit, so an
-entry of query N would match again in query N+2. Stale codes are therefore
-kept out by the parity together with one flush in every query, made at any
-point from the acceptance of the query's last row to the first lookup of
-the next query. The parity covers the fills that land after such a flush,
-and the flush removes them before the parity comes round again. Without the
-parity the flush would have to wait for the query's last fill, as the
-proposed rule below does. Under that rule no fill can be on its way at a
-query start, so the check on fills drops nothing in normal operation, and a
-testbench reaches it only by forcing the parity bit of the fill register.
+The cache carries no query parity. Under the proposed flush rule a parity bit
+on the entries and fills could never differ from the current one, so its
+compare would be logic that no input reaches and that no test can check
+from the ports. If the approved rule moves the flush earlier, to any point
+from the acceptance of the query's last row on, fills of the query can land
+after it. That rule then needs a query parity: one flop inverted at each
+query start, stored with every fill and entry, and required to match at the
+lookup and at the fill's held-code check. It adds 10 flops and about 20
+cells.
 
 Flush rules (proposed)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -557,11 +548,11 @@ Flush rules (proposed)
 .. note::
 
    These rules await the approval of the host driver team. No result
-   depends on them as long as one flush falls in every query between the
-   acceptance of its last row and the first lookup of the next query
-   (section Query parity). A change within that window touches only this
-   subsection, the flush bit of CACHE_CTRL and the flush block of the
-   cache.
+   depends on them as long as the flush at the query start stays. A change
+   of the command flush touches only this subsection, the flush bit of
+   CACHE_CTRL and the flush block of the cache. A rule that moves the
+   query's own flush earlier also needs the query parity (section Stale
+   codes).
 
 A flush clears every valid bit and sets the replacement pointer to 0 at the
 end of the cycle in which it takes effect. It takes effect in three cases:
@@ -571,10 +562,10 @@ end of the cycle in which it takes effect. It takes effect in three cases:
   ``row_ready`` rises for the new query when CTRL.enable is set. The flush
   is made on that edge also when CTRL.enable is clear, and a rise of
   ``row_ready`` inside a query, after back-pressure or after CTRL.enable is
-  set again, flushes nothing. P inverts on the same edge, and that
-  inversion is not part of the proposal.
+  set again, flushes nothing.
 * On command, when CACHE_CTRL is written with bit 1 set, at the end of the
-  cycle after the access cycle. P does not change.
+  cycle after the access cycle. The same write sets CACHE_CTRL.enable from
+  bit 0, so 0x3 flushes and keeps the cache on.
 * At reset, with the rest of the core.
 
 A flush leaves every row that has already been looked up as it is. A hit in
@@ -588,7 +579,7 @@ Cycle    Event
 =======  ===================================================================
 x-1      phase clear (or init), sweep done, every bank idle
 x        phase run, after a cycle in another phase, so the cache flushes
-end x    valid bits and pointer cleared, P inverted, ``row_ready`` loaded
+end x    valid bits and pointer cleared, ``row_ready`` loaded
 x+1      ``row_ready`` high if CTRL.enable is set, first row can transfer
 x+2      first lookup of the query, against an empty cache
 =======  ===================================================================
@@ -721,8 +712,8 @@ grant decision in cycle t, fills the cache:
      - Stage 2 with the code, the left input of stage 3 and the fill tap.
    * - t+6
      - spine, west strip
-     - Stage 3 register. Fill register with the P of cycle t+5, checked and
-       written at the end of the cycle.
+     - Stage 3 register. Fill register, checked and written at the end of
+       the cycle.
    * - t+7
      - west strip
      - Lookups see the new entry.
@@ -743,17 +734,17 @@ Where requests meet
    * - A lookup hits the entry that a fill replaces in the same cycle
      - Hit with the old entry's code, read before the write. That code holds
        for the whole query.
-   * - A fill whose code a valid entry of the current parity holds
+   * - A fill whose code a valid entry holds
      - Dropped, and the pointer stays.
    * - A fill in the cycle in which a flush takes effect
      - Dropped. The next fill is written into entry 0.
    * - A lookup in the cycle in which a flush takes effect
      - Sees the entries before the flush.
    * - A query start and a flush command in one cycle
-     - One flush, and P inverts once.
+     - One flush.
    * - A fill at a query start
      - Cannot occur, because the last update return of a query leaves stage
-       2 more than 768 cycles earlier. A forced one is dropped by its parity.
+       2 more than 768 cycles earlier.
    * - A flush or a change of CACHE_CTRL.enable while hits wait in the
        ingress buffer or the hit queue
      - They stay hits with their codes.
@@ -775,21 +766,36 @@ Resets
 
 The cache, the hit queue and the hit path are on the west strip's and the
 spine's core resets, which are released in the same cycle. ``rst_n`` alone
-empties them: every entry invalid, pointer 0, P 0, the hit queue and the
-hit registers empty. Rows held there are lost like every row in flight.
+empties them: every entry invalid, pointer 0, the hit queue and the hit
+registers empty. Rows held there are lost like every row in flight.
 CACHE_CTRL returns to its reset value and CACHE_HITS to 0. A flush is a
 single edge, so a reset at any time around a flush leaves the same empty
-cache. ``csr_rst_n`` alone leaves the cache running. The minimum length of
-either reset does not change, because every new register is cleared in the
-first cycle of its region's reset.
+cache. ``csr_rst_n`` alone leaves the cache running.
+
+As in the rest of the top, only the control flops reset, 72 in all:
+
+* west strip: the eight valid bits, the replacement pointer, the run flag
+  that finds the query start, the fill register's valid bit, the hit
+  event, the hit queue's read and write pointers, count and room flag,
+  ``hit_avail``, the grant sample and delay and the hit output's valid bit,
+* spine: the hit queue's pulse register, available count and grant, the
+  hit arrival's valid bit and the stage 3 valid bit,
+* north strip: CACHE_CTRL (enable and the flush pulse) and CACHE_HITS.
+
+The data fields (entry key, length and code, the fill register's word, the
+hit queue words, the hit output, hit arrival and stage 3 words, and the hit
+bit and code in the ingress buffer slots) have no reset and are don't-care
+while their valid bit or count says that they hold nothing. Each listed
+flop clears on the first edge of its region's reset, so the minimum length
+of either reset does not change.
 
 Reference model
 ~~~~~~~~~~~~~~~
 
-The reference model takes the revision as a switch, the argument
-``key_cache`` of its constructor (0 for the base revision, 1 for the final
-one), which the testbench sets from the plusarg ``+key_cache``. The switch
-changes no expected output word. With it set, the model does the following:
+The reference model takes the revision as a switch, the plusarg
+``+key_cache``, which its constructor reads (absent for the base revision,
+given in every run of the final one). The switch changes no expected output
+word. With it set, the model does the following:
 
 * It expects revision 1 in CONFIG and maps CACHE_CTRL and CACHE_HITS with
   their reset values and the effects of their writes.
@@ -800,9 +806,12 @@ changes no expected output word. With it set, the model does the following:
   minus spills minus groups.
 
 The testbench expects the shadow figure in CACHE_HITS in runs that send each
-row only after STATUS.busy reads 0, at most the bound in every other run,
-and no hit while CACHE_CTRL.enable is clear. The model does not time the
-fills, so it gives no exact figure for rows sent back to back.
+row, and write CACHE_CTRL, only while STATUS.busy reads 0 and no row is being
+sent. In every other run it expects at most the bound, and no hit while
+CACHE_CTRL.enable is clear. The model does not time the fills, and a
+CACHE_CTRL write that overlaps a row can land before or after the row's
+lookup or fill, so the model gives no exact figure for rows sent back to
+back or for writes made while rows are in flight.
 
 Sizes and scan
 ~~~~~~~~~~~~~~
@@ -815,13 +824,13 @@ Sizes and scan
      - Place
      - Flops
      - Other cells
-   * - entries (8 x 81), pointer and P
+   * - entries (8 x 80) and pointer
      - west strip
-     - 652
-     - 810
+     - 643
+     - 800
    * - fill register and write
      - west strip
-     - 81
+     - 80
      - 160
    * - hit queue (8 x 107) with its pointers, count and room flag
      - west strip
@@ -845,23 +854,32 @@ Sizes and scan
      - 130
    * - total
      -
-     - 2,081
-     - 1,870
+     - 2,071
+     - 1,860
 
 The other cells are counted gate by gate at about 0.1 um2 each, as in the
 base top's synthesis. They hold the eight 68-bit lookup compares (about
 740), the 8:1 read select of the hit queue, the select of stage 3 and 17
 clock gates, one for each entry, each hit queue word and the hit output
-register. The revision comes to about 3,950 cells, or about 950 um2 with the
-flops as ``SDFH``. With the 10,801 cells of the base top's synthesis (table
-above) the final top comes to about 14,750, near the 14,000 planned, and
-the placed cells of all levels to about 109,500 of the 111,000 planned.
+register. The revision comes to about 3,930 cells, or about 950 um2 with the
+flops as ``SDFH``, and the final top synthesizes to about 14,800 cells with
+the base top's 10,861.
+
+Placed cells are counted on the basis of the Levels table. The final top
+places the base top's 23,400, the revision's 3,930, about 190 drivers of
+the channel nets and about 500 fan-out buffers on the lookup key and the
+fill word, about 28,000 in all. All levels then place about 122,500 cells
+against the 111,000 of the requirement. The excess comes from the base,
+which places 117,855 cells against its 107,000 (``census-1``), and the
+revision itself adds about 4,600 placed cells against the 4,000 that the
+requirement gives it. Neither the final top nor the total is within its
+budget, and the recovery listed with the census is what can reduce both.
 
 Every new flop is on ``clk``, so it joins chains 0 to 10, and chain 11 on
 ``csr_clk`` is unchanged. The chain report of the base top's layout
 (``top-route-2``, as signed off in ``top-signoff-2``) lists 4,183 ``clk``
 flops in those chains (ten of 381 and one of 373). With the
-revision's 2,081 they hold 6,264, at most 570 a chain against the limit of
+revision's 2,071 they hold 6,254, at most 569 a chain against the limit of
 600, so the 64 scan ports are enough. The revision could add up to 2,417
 flops on ``clk`` before a chain passes the limit. The new flops have no
 crossing, so ``SCAN_END_AVOID`` stays as it is.
@@ -882,7 +900,20 @@ part, about 790 um2 of cells, is placed in the west strip between y 118 and
 3,713 um2 of sites and 554 um2 of cells today, so with the cache they are
 about 36% full, under the placement density of 55%. The hit arrival
 register, the fifth source and stage 3, about 130 um2, go in the spine at
-the channel's east end, next to the aggregator's ``in_`` pins.
+the channel's east end, next to the aggregator's ``in_`` pins. The spine
+rows from y 117 to 222, the span of those pins and 20 um on each side, hold
+1,134 um2 of sites and 389 um2 of cells today (stage 2 among them), so with
+the revision they are about 46% full.
+
+The registers at the two ends of the channel are fenced to boxes at its
+mouths, so that no channel net runs far inside a strip. The hit output, the
+fill register, the grant sample and ``hit_avail`` go in x 30 to 45.36 and y
+146 to 180 in the west strip (522 um2 of sites, 194 um2 of cells today,
+about 51% with these 191 flops). The hit arrival register and the grant
+register go in x 232.5 to 244.51 and y 146 to 180 in the spine (408 um2,
+155 um2 today, about 48% with them). A channel net is then at most about
+240 um long: 27 um in the west box, 188 um of channel and 23 um in the
+spine box.
 
 The channel carries 190 wires: the hit word (108), the fill tap (80), the
 grant and ``hit_avail``. Each runs about 190 um from a register at one end
@@ -891,8 +922,15 @@ Under the pass band (x 169.39 to 229.39) they keep to the channel's rows
 outside the seven repeater rows, and they never use M7. Outside those rows
 the channel offers about 180 M4 and 120 M6 tracks. An Elmore estimate with
 the platform's M4 values and a x4 driver gives about 0.25 ns of slew at the
-far end, under the data slew limit of 0.32 ns, so the buses need no
-repeater and the channel's cut rows stay cut.
+far end of 190 um. Over 240 um it grows to between 0.32 ns (linear in the
+length) and 0.40 ns (with the square of the length), which reaches the data
+slew limit of 0.32 ns. The hit word (108 nets) is therefore routed on M6,
+whose resistance is about 0.58 times that of M4, which brings it to about
+0.23 ns at 240 um. The fill tap and the two single bits stay on M4 and are
+the nets to watch. The slew of every channel net is read at the final top's
+global route, and a net over the limit moves to M6 or gets its end register
+moved to the mouth, since the channel's cut rows stay cut and take no
+repeater.
 
 RTL plan
 ~~~~~~~~
@@ -907,7 +945,7 @@ a copy.
    * - File
      - Change
    * - ``rtl/top_key_cache.sv`` (new)
-     - Entries, lookup, fill and replacement, query parity, the flush block,
+     - Entries, lookup, hit event, fill and replacement, the flush block,
        the hit queue, the grant sample and delay and the hit output
        register. Instance ``u_key_cache`` on the west strip's reset.
    * - ``rtl/top_ingress.sv``
@@ -926,8 +964,7 @@ a copy.
 
 The flush rules are one small always block in ``top_key_cache``, which makes
 the flush pulse from the query start and the command. The valid bits and
-the pointer take that pulse, and P takes the query start alone. The cache
-finds the query start itself, as the run phase after a cycle in another
+the pointer take that pulse. The cache finds the query start itself, as the run phase after a cycle in another
 phase, so ``top_query`` does not change.
 
 The paths that the revision adds, in the order of their expected slack:
@@ -943,7 +980,14 @@ The paths that the revision adds, in the order of their expected slack:
        flag and the bank credit, one select ahead of the ``row_ready`` path.
    * - lookup
      - Capture register, key mask, eight 68-bit compares and the code
-       select into the ingress buffer, about 12 gate levels.
+       select into the ingress buffer. The levels are the length decode
+       (2), the mask fan-out buffer (1), the mask (1), the key fan-out to
+       eight compares and the bank hash (1), the XNOR (1 to 2), a 69-input
+       AND tree with the valid bit (4), the match fan-out to the 11 code
+       bits (1) and the AND-OR select (3), 14 to 15 levels. At 40 to 55 ps a
+       level at SS with the flop, setup and uncertainty, the path takes 0.77
+       to 1.0 ns, about 0.25 ns of slack. The valid bit enters the AND tree
+       straight from its register.
    * - fill write
      - Fill register, eight 11-bit code compares, the drop decision and the
        entries' clock gate enables.
