@@ -74,3 +74,22 @@ $(foreach mode,$(HANDOFF_MODES),$(eval handoff-sdc-final-$(mode): ; \
   ! grep -h -e 'not found' -e '^\[ERROR' $(FINAL_WORK)/handoff_sdc_$(mode)_read.log || { echo "final top, mode $(mode): objects not found on read-back"; exit 1; }))
 .PHONY: handoff-sdc-final
 handoff-sdc-final: $(addprefix handoff-sdc-final-,$(HANDOFF_MODES))
+
+# Bump feed points of the final top's IR check, from its M9 straps
+.PHONY: bumps-final
+bumps-final:
+	TOP_DB=$(final_results)/2_floorplan.odb SIGNOFF_CONFIG=signoff/gbe_top_final.toml $(LAYOUT_EXE) -exit -no_init $(FLOW_DIR)/gbe_top/bumps.tcl
+
+# Scan shift and four-state checks of the final top, by the base rules on
+# the final netlist and copy, in a simulation folder of their own
+FINAL_SIM_BUILD := build/sim-final
+FINAL_SCAN_NETLIST := $(abspath $(FINAL_WORK)/scan/gbe_top.v)
+.PHONY: scan-check-final xcheck-final
+scan-check-final:
+	@mkdir -p $(FINAL_WORK)/scan
+	@echo "scan-check: netlist of the final top from its placed database"
+	@$(call orfs_final,NUM_CORES=$(SIM_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist \
+	  NETLIST_STAGE=3_place NETLIST_OUT=$(FINAL_SCAN_NETLIST)) > $(FINAL_WORK)/scan/netlist.log 2>&1 || { tail -20 $(FINAL_WORK)/scan/netlist.log; exit 1; }
+	@$(MAKE) --no-print-directory scan-check-gbe_top SIM_BUILD=$(FINAL_SIM_BUILD) SCAN_NETLIST_gbe_top=$(FINAL_SCAN_NETLIST)
+xcheck-final: build/final/design.json
+	@$(MAKE) --no-print-directory xcheck SIM_BUILD=$(FINAL_SIM_BUILD) SIM_DESIGN=build/final/design.json SIM_TB=build/final/src/tb

@@ -15,8 +15,10 @@ sim_verdict = status=$$(cat $(2) 2>/dev/null || echo 127); \
 
 # Four-state run of the top RTL, whose folder a mutant can replace
 SIM_RTL ?= rtl
-xcheck_sources = $(patsubst rtl/%,$(SIM_RTL)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
-  tb/models/ICGx1_ASAP7_75t_R.sv tb/xcheck_models/fakeram_256x64.sv tb/xcheck_models/fakeram_256x128.sv tb/xcheck_tb.sv
+SIM_DESIGN ?= design.json
+SIM_TB ?= tb
+xcheck_sources = $(patsubst rtl/%,$(SIM_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))) \
+  $(addprefix $(SIM_TB)/,models/ICGx1_ASAP7_75t_R.sv xcheck_models/fakeram_256x64.sv xcheck_models/fakeram_256x128.sv xcheck_tb.sv)
 
 .PHONY: xcheck
 xcheck:
