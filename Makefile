@@ -73,11 +73,11 @@ signoff: layouts
 	exit $$status
 own-checks: scan-check xcheck formal targets flat-timing
 
-# Hand-off views of every level
+# Hand-off views of every level of both revisions
 HANDOFF := build/handoff
 .PHONY: handoff
-handoff: layouts
-	$(MAKE) --no-print-directory handoff-sdc
+handoff: layouts final-layouts
+	$(MAKE) --no-print-directory handoff-sdc handoff-sdc-final
 	scripts/handoff.sh $(HANDOFF)
 
 # Final revision: the base sources with the patches of eco/ applied, in a
@@ -103,3 +103,12 @@ final-views-check:
 final-layouts: layouts
 	$(MAKE) --no-print-directory gds-final
 	$(MAKE) --no-print-directory views-final
+
+# Own checks of the final revision: the partitions' proof is the base's,
+# since their RTL is the same
+.PHONY: targets-final flat-timing-final own-checks-final
+targets-final:
+	python3 scripts/check_targets.py --revision final
+flat-timing-final:
+	FLAT_TOP_DIR=build/signoff/gbe_top_final FLAT_OUT=build/flat_timing_final scripts/flat_timing.sh
+own-checks-final: scan-check-final xcheck-final targets-final flat-timing-final

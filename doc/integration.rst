@@ -11,8 +11,10 @@ and the floorplan and timing plan in the implementation plan.
 Views
 -----
 
-``make handoff`` builds every view of every level from a clean checkout
-into ``build/handoff/<level>/``. The parasitics are the ones that sign-off
+``make handoff`` builds every view of every level of both revisions from a
+clean checkout into ``build/handoff/<revision>/<level>/``, where the
+revision is ``base`` or ``final``. The final revision keeps the base
+partitions, so its ``trie_bank`` and ``aggregator`` views are the base's. The parasitics are the ones that sign-off
 extracted, so run ``make signoff`` first. The target fails and names each
 view that it could not find.
 

@@ -10,6 +10,11 @@ import sys
 PLANNED = {"trie_bank": 19000, "aggregator": 21000, "gbe_top": 10000}
 INSTANCES = {"trie_bank": 4, "aggregator": 1, "gbe_top": 1}
 PLANNED_TOTAL = 107000
+
+# The final revision adds the key cache to the top, built in its own folder
+FINAL_TOP_PLANNED = 14000
+FINAL_PLANNED_TOTAL = 111000
+FINAL_TOP = pathlib.Path("build/final/gbe_top")
 SIZE_RATIO = 1.5
 SLVT_SHARE_MAX = 35.0
 
@@ -19,8 +24,9 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(")
 
 
-def latest_def(level):
-    base = pathlib.Path("build") / level / "results" / "asap7" / level / "base"
+def latest_def(level, root=None):
+    root = root or pathlib.Path("build") / level
+    base = root / "results" / "asap7" / level / "base"
     for name in ("6_final.def", "5_route.def", "4_cts.def", "3_place.def"):
         if (base / name).exists():
             return base / name
@@ -69,24 +75,35 @@ def main():
                         help="LEVEL=PATH, a layout to read in place of the latest")
     parser.add_argument("--netlist", dest="netlists", action="append", default=[],
                         help="LEVEL=PATH, a synthesized netlist to read in place of the built one")
+    parser.add_argument("--revision", choices=["base", "final"], default="base",
+                        help="the final revision reads its own top and plans it at 14,000 cells")
     arguments = parser.parse_args()
     given = dict(item.split("=", 1) for item in arguments.defs)
     netlists = dict(item.split("=", 1) for item in arguments.netlists)
+    planned = dict(PLANNED)
+    planned_total = PLANNED_TOTAL
+    top_root = None
+    if arguments.revision == "final":
+        planned["gbe_top"] = FINAL_TOP_PLANNED
+        planned_total = FINAL_PLANNED_TOTAL
+        top_root = FINAL_TOP
+        netlists.setdefault("gbe_top", str(FINAL_TOP / "synth" / "gbe_top.v"))
+    print(f"revision: {arguments.revision}")
 
     failures = []
     total = 0
 
     # Synthesized cells, buffers and ties aside, against the planned size
     print(f"{'level':12} {'synthesized':>11} {'planned':>8} {'ratio':>6}")
-    for level in PLANNED:
+    for level in planned:
         netlist = pathlib.Path(netlists.get(level, f"build/{level}/synth/{level}.v"))
         if not netlist.exists():
             failures.append(f"{level}: no synthesized netlist")
             print(f"{level:12} missing")
             continue
         logic = synthesized_cells(netlist)
-        ratio = logic / PLANNED[level]
-        print(f"{level:12} {logic:11d} {PLANNED[level]:8d} {ratio:6.2f}")
+        ratio = logic / planned[level]
+        print(f"{level:12} {logic:11d} {planned[level]:8d} {ratio:6.2f}")
         if logic == 0:
             failures.append(f"{level}: no cells read from {netlist}")
         elif ratio > SIZE_RATIO:
@@ -94,8 +111,8 @@ def main():
 
     # Placed cells and SLVT share of the latest layout
     print(f"{'level':12} {'layout':14} {'cells':>8} {'SLVT':>7}")
-    for level in PLANNED:
-        path = pathlib.Path(given[level]) if level in given else latest_def(level)
+    for level in planned:
+        path = pathlib.Path(given[level]) if level in given else latest_def(level, top_root if level == "gbe_top" else None)
         if path is None or not path.exists():
             failures.append(f"{level}: no layout to read")
             print(f"{level:12} missing")
@@ -110,7 +127,7 @@ def main():
         if share > SLVT_SHARE_MAX:
             failures.append(f"{level}: SLVT share {share:.1f}% over {SLVT_SHARE_MAX}%")
 
-    print(f"placed cells over all levels, each bank counted four times: {total} (planned {PLANNED_TOTAL})")
+    print(f"placed cells over all levels, each bank counted four times: {total} (planned {planned_total})")
     for failure in failures:
         print(f"FAIL {failure}")
     print("targets: " + ("FAIL" if failures else "PASS"))

@@ -27,9 +27,8 @@ def main():
         bench["files"] = [moved(name, prefix) for name in bench["files"]]
         bench["inc"] = [moved(name, prefix) for name in bench.get("inc", [])]
         bench["data"] = [moved(name, prefix) for name in bench.get("data", [])]
-    for key in ("spec", "model"):
-        if design.get(key):
-            design[key] = moved(design[key], prefix)
+    if design.get("model"):
+        design["model"] = moved(design["model"], prefix)
 
     # Stop on a file that the patch names but did not bring
     missing = [name for name in design["files"] + (bench["files"] if bench else []) if not pathlib.Path(name).exists()]

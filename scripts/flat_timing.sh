@@ -4,7 +4,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 signoff_dir=${FLAT_SIGNOFF_DIR:-build/signoff}
-out=build/flat_timing
+top_dir=${FLAT_TOP_DIR:-$signoff_dir/gbe_top}
+out=${FLAT_OUT:-build/flat_timing}
 mkdir -p "$out"
 failures=0
 
@@ -13,7 +14,7 @@ for mode in func shift; do
   for corner in SS FF; do
     log="$out/$mode.$corner.log"
     echo "flat timing of $mode at $corner, log in $log"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SIGNOFF_DIR=$signoff_dir \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SIGNOFF_DIR=$signoff_dir FLAT_TOP_DIR=$top_dir \
       sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
     line=$(grep '^FLAT ' "$log" || true)
     if [ -z "$line" ]; then

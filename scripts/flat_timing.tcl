@@ -3,9 +3,10 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set signoff_dir $::env(FLAT_SIGNOFF_DIR)
+set top_dir $::env(FLAT_TOP_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set flavour [dict get {SS SS FF FF TT TT} $corner]
-puts "flat timing: mode $mode, corner $corner"
+puts "flat timing: mode $mode, corner $corner, top from $top_dir"
 
 # Read the cells of the corner and the two SRAMs
 foreach vt {RVT LVT SLVT} {
@@ -19,13 +20,14 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 
 # Link the final netlists of every level as one design
-foreach level {trie_bank aggregator gbe_top} {
+foreach level {trie_bank aggregator} {
   read_verilog $signoff_dir/$level/layout/final.v
 }
+read_verilog $top_dir/layout/final.v
 link_design gbe_top
 
 # Annotate each level's own extraction
-read_spef $signoff_dir/gbe_top/parasitics/$corner.spef
+read_spef $top_dir/parasitics/$corner.spef
 foreach instance {u_bank0 u_bank1 u_bank2 u_bank3} {
   read_spef -path $instance $signoff_dir/trie_bank/parasitics/$corner.spef
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Collect the hand-off views
+# Collect the hand-off views of both revisions
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -16,29 +16,39 @@ take() {
   fi
 }
 
-# Layout, abstract, netlist, timing views, parasitics and constraints of each level
-for level in trie_bank aggregator gbe_top; do
-  results=build/$level/results/asap7/$level/base
-  target=$out/$level
+# Layout, abstract, netlist, timing views, parasitics and constraints of one level
+# $1 revision, $2 level, $3 its build folder, $4 its sign-off folder
+collect() {
+  local revision=$1 level=$2 work=$3 signoff_dir=$4
+  local target=$out/$revision/$level
   rm -rf "$target"
   mkdir -p "$target"
-  echo "handoff: $level in $target"
-  take "build/$level/final/$level.gds" "$target/$level.gds"
-  take "build/$level/blocks/$level.lef" "$target/$level.lef"
+  echo "handoff: $revision $level in $target"
+  take "$work/final/$level.gds" "$target/$level.gds"
+  take "$work/blocks/$level.lef" "$target/$level.lef"
   for corner in slow typical fast; do
-    take "build/$level/blocks/${level}_$corner.lib" "$target/${level}_$corner.lib"
+    take "$work/blocks/${level}_$corner.lib" "$target/${level}_$corner.lib"
   done
-  take "$results/6_final.v" "$target/$level.v"
+  take "$work/results/asap7/$level/base/6_final.v" "$target/$level.v"
   for corner in SS TT FF; do
-    take "build/signoff/$level/parasitics/$corner.spef" "$target/${level}_$corner.spef"
+    take "$signoff_dir/parasitics/$corner.spef" "$target/${level}_$corner.spef"
   done
   for mode in func shift; do
-    take "build/$level/handoff/$level.$mode.sdc" "$target/$level.$mode.sdc"
+    take "$work/handoff/$level.$mode.sdc" "$target/$level.$mode.sdc"
+  done
+}
+
+# The final revision keeps the base partitions, so both revisions hand over the same ones
+for revision in base final; do
+  for level in trie_bank aggregator; do
+    collect $revision $level build/$level build/signoff/$level
   done
 done
+collect base gbe_top build/gbe_top build/signoff/gbe_top
+collect final gbe_top build/final/gbe_top build/signoff/gbe_top_final
 
 if [ "$missing" -gt 0 ]; then
   echo "handoff: FAIL, $missing views missing (the parasitics come from make signoff)" >&2
   exit 1
 fi
-echo "handoff: PASS, every view written"
+echo "handoff: PASS, every view of both revisions written"

@@ -50,6 +50,9 @@ place_files="$flow/common/scan_stitch.tcl $flow/common/connect_supplies.tcl"
 if grep -q 'common/port_ties.tcl' "$flow/$base/config.mk"; then
   place_files="$place_files $flow/common/port_ties.tcl"
 fi
+if [ "$level" = gbe_top_final ]; then
+  place_files="$place_files $flow/../build/gbe_top/results/asap7/gbe_top/base/3_2_place_iop.tcl"
+fi
 cat $place_files | md5sum > "$results/.place.new"
 groups="floorplan:2_1_floorplan.odb place:3_1_place_gp_skip_io.odb"
 

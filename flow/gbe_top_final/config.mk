@@ -9,8 +9,13 @@ export SLOW_BLOCK_LIBS = $(PARTITION_VIEWS)/trie_bank/blocks/trie_bank_slow.lib 
 export FAST_BLOCK_LIBS = $(PARTITION_VIEWS)/trie_bank/blocks/trie_bank_fast.lib $(PARTITION_VIEWS)/aggregator/blocks/aggregator_fast.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/trie_bank/blocks/trie_bank.gds $(PARTITION_VIEWS)/aggregator/blocks/aggregator.gds
 export GDS_ALLOW_EMPTY = fakeram.*
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/trie_bank/blocks/trie_bank_typical.lib $(PARTITION_VIEWS)/aggregator/blocks/aggregator_typical.lib
 
 # Key cache registers in the west strip
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/gbe_top_final/fences.tcl
 export KEY_CACHE_UNIT = u_key_cache
 export KEY_CACHE_HEIGHT_UM = 43.2
+
+# Pins where the base top's pin placement put them
+export BASE_PIN_PLACEMENT = $(PARTITION_VIEWS)/gbe_top/results/asap7/gbe_top/base/3_2_place_iop.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/gbe_top_final/base_pins.tcl
