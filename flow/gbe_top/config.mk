@@ -11,6 +11,10 @@ export SLOW_BLOCK_LIBS = $(BLOCK_VIEWS)/trie_bank_slow.lib $(BLOCK_VIEWS)/aggreg
 export FAST_BLOCK_LIBS = $(BLOCK_VIEWS)/trie_bank_fast.lib $(BLOCK_VIEWS)/aggregator_fast.lib
 export ADDITIONAL_LIBS =
 
+# Typical corner and sign-off modes, timed by the routed ECO only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS)/trie_bank_typical.lib $(BLOCK_VIEWS)/aggregator_typical.lib
+export ECO_MODES = func shift
+
 # Floorplan from the partitions, channels and strips
 export DIE_ASPECT = 1.2
 export CHANNEL_UM = 10.8
