@@ -123,13 +123,22 @@ views-gbe_top:
 bumps-gbe_top:
 	TOP_DB=$(call results_of,gbe_top)/2_floorplan.odb SIGNOFF_CONFIG=signoff/gbe_top.toml $(LAYOUT_EXE) -exit -no_init $(FLOW_DIR)/gbe_top/bumps.tcl
 
-# Shift-mode hold ECO on the routed top, once for each new route, keeping
-# the router's own database as 5_route_pre_eco.odb
+# Hold ECO on the routed top, once for each new route, keeping the router's
+# own database as 5_route_pre_eco.odb. The databases before and after the
+# repair are timed on wires that openroad extracts from their DEF, as at
+# sign-off, and -hold_missed_only keeps laypnr from padding ends that already
+# meet the margin (see README.rst).
+eco_extract = $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=5_4_eco_def_$(1) DEF_STAGE=$(1)) && \
+  $(call orfs_top,run OPENROAD_EXE=openroad RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(1) ECO_STAGE=$(1))
 eco-gbe_top: route-gbe_top
 	[ $(top_results)/5_4_eco_shift.done -nt $(top_results)/5_2_route.odb ] || { \
 	  cp $(top_results)/5_route.odb $(top_results)/5_route_pre_eco.odb && \
 	  cp $(top_results)/5_route.sdc $(top_results)/5_route_pre_eco.sdc && \
-	  $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_SDC=gbe_top.shift.sdc ECO_HOLD_MARGIN=15) && \
+	  $(call eco_extract,5_route_pre_eco) && \
+	  $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_STAGE=5_route_pre_eco \
+	    ECO_HOLD_MARGIN=15 ECO_REPAIR_ARGS=-hold_missed_only) && \
+	  $(call eco_extract,5_route) && \
+	  $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_STAGE=5_route) && \
 	  touch $(top_results)/5_4_eco_shift.done && $(call top_report,5_route); }
 
 # Draw the routed top's M7 wires with the open GUI
