@@ -41,11 +41,17 @@ grt-final: cts-final
 	$(final_inputs) && $(call orfs_final,grt) && $(call final_report,5_1_grt)
 route-final: cts-final
 	$(final_inputs) && $(call orfs_final,route) && $(call final_report,5_route)
+final_extract = $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=5_4_eco_def_$(1) DEF_STAGE=$(1)) && \
+  $(call orfs_final,run OPENROAD_EXE=openroad RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(1) ECO_STAGE=$(1))
 eco-final: route-final
 	[ $(final_results)/5_4_eco_shift.done -nt $(final_results)/5_2_route.odb ] || { \
 	  cp $(final_results)/5_route.odb $(final_results)/5_route_pre_eco.odb && \
 	  cp $(final_results)/5_route.sdc $(final_results)/5_route_pre_eco.sdc && \
-	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_SDC=gbe_top.shift.sdc ECO_HOLD_MARGIN=15) && \
+	  $(call final_extract,5_route_pre_eco) && \
+	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_STAGE=5_route_pre_eco \
+	    ECO_HOLD_MARGIN=15 ECO_REPAIR_ARGS=-hold_missed_only) && \
+	  $(call final_extract,5_route) && \
+	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_STAGE=5_route) && \
 	  touch $(final_results)/5_4_eco_shift.done && $(call final_report,5_route); }
 gds-final: eco-final
 	$(call orfs_final,finish)
