@@ -6,7 +6,9 @@ requirements and the plan, and a second time later from the same two
 documents. Each row is a fault that was shown with a concrete case, the fix
 now in the plan, and the test or run that covers it. Test names are the runs
 of the top-level testbench, the protocol models (``make model``) and the
-layout runs. No requirement was eased.
+layout runs. A planted fault is an entry of the top's sign-off configuration
+that takes one fix back out of the RTL, and the run named with it must then
+fail. No requirement was eased.
 
 First review
 ------------
@@ -24,22 +26,22 @@ First review
      - A new group allocates entry e while the next row still matches e's old code and adds into the new group's partial. Rows a, x, a allocate a twice.
      - high
      - Stage 1 writes code, valid bit and age in the allocation cycle. Stage 2 hands the victim to the eviction queue, and stage 3 forwards by entry index.
-     - Combining buffer model (victim needed next, a-x-a). Runs back_to_back and rotating.
+     - Combining buffer model (victim needed next, a-x-a). Runs back_to_back and rotating. Planted fault stale_tag_match fails run back_to_back.
    * - R2
      - A ready registered on both sides of a level boundary loses words, or a lossless two-entry link halves throughput.
      - high
      - Credits or grants at every level boundary, receivers sized for the round trip, and the merge pulls from the bank output FIFOs.
-     - Runs single_hot (row rate) and backpressure.
+     - Runs single_hot (row rate) and backpressure. Planted fault registered_ready fails run backpressure.
    * - R3
      - Flushing 16 entries takes longer than the first drain read, which clears a word that a late write then fills.
      - high
      - The flush is a request whose done means buffer and queue empty and last write landed. The drain starts only on done, and drain reads wait on codes in flight.
-     - Combining buffer model (drain during evictions). Runs queries and backpressure.
+     - Combining buffer model (drain during evictions). Planted fault drain_before_flush fails run csr_resets, whose short queries drain a group of length 0 before its flush eviction lands. Runs queries and backpressure pass with it.
    * - R4
      - Toggle registers reset to 0 repeat or invent an access after a reset of one domain.
      - high
      - Replaced by the fix of S1.
-     - Run csr_resets.
+     - Run csr_resets. Planted fault toggle_reset_flags fails run csr_resets.
    * - R5
      - A key cache fill from query N lands after the flush and serves a stale code in query N+1.
      - high
@@ -54,7 +56,7 @@ First review
      - A rotating hot set of 17 misses on every row, and the way bit as SRAM select crowds hot groups into four SRAMs.
      - medium
      - The SRAM is chosen by ``bucket[2:0]``, and the eviction queue holds ``COMBINE_DEPTH`` + 1 entries.
-     - Run rotating.
+     - Run rotating. No planted fault is listed, because with the queue one entry shorter and the SRAM chosen by ``{bucket[1:0], way}`` every run passes and rotating keeps a row rate of 100%. No run measures the rate of a rotating set of ``COMBINE_DEPTH`` + 1 groups.
    * - R8
      - Throughput was measured at 1 new key in 80 rows with no stated bar.
      - medium
@@ -64,7 +66,7 @@ First review
      - A count that wraps to 0 makes a full accumulator look empty and loses the max.
      - medium
      - No empty marker. The max starts at -2^31 and the count saturates.
-     - Formal proof of both update functions (``make formal``, saturation, wrap and signed max for every value). Run back_to_back with all-negative B.
+     - Formal proof of both update functions (``make formal``, saturation, wrap and signed max for every value). Run back_to_back with all-negative B. No planted fault is listed, because a wrap needs 2^32 rows of one group and every run passes with a wrapping count and an empty marker.
    * - R10
      - A spilled row was said to leave unchanged, although the ingress masks it.
      - medium
@@ -102,22 +104,22 @@ Second review
      - Toggles that load each other's synchronized value during a reset circulate a single 1, and every change is another core access. At power-up the loop keeps random contents.
      - high
      - Each domain clears its own toggle while either domain is in reset, with a synchronized in-reset flag each way. The front end starts an access only with both flags clear and its toggles equal.
-     - Run csr_resets (odd and even access counts, each handshake phase).
+     - Run csr_resets (odd and even access counts, each handshake phase). Planted fault toggle_reset_flags fails run csr_resets.
    * - S2
      - The grant-to-credit loop across the merge is eight cycles, not four, so four words give 50%. The final revision's fifth source lengthens it after the aggregator is frozen.
      - high
      - The aggregator input FIFO holds 12 words, enough for the final revision's loop with a third merge level.
-     - Run single_hot (row rate).
+     - Run single_hot (row rate). Planted fault merge_loop_depth fails run single_hot at a row rate of 40%.
    * - S3
      - A write during a core reset, or in the first cycles after it, is acknowledged and dropped.
      - high
      - ``csr_ack`` stays low while the core is in reset and until its release is seen on ``csr_clk``. The waiting access is then performed once.
-     - Runs resets and csr_resets (access in the first cycle after each reset).
+     - Runs resets and csr_resets (access in the first cycle after each reset). Planted fault ack_in_core_reset fails run csr_resets.
    * - S4
      - ``row_ready`` falls asynchronously with ``rst_n``, less than the neighbour's 560 ps before an edge.
      - medium
      - Reset assertion is synchronized, and ``row_ready`` and ``csr_ack`` fall from registers one cycle before the logic behind them enters reset.
-     - Run resets.
+     - Run resets. Planted fault async_ready_fall fails run resets, which sees ``row_ready`` and ``csr_ack`` low at the first edge after their reset pins instead of the third.
    * - S5
      - The plan puts the top's via stacks both inside the pass band and clear of it, so the bank can be signed off on feeds that do not exist.
      - high

@@ -1146,3 +1146,39 @@ sources.VSS = [
   ["M9", 373.680, 308.400],
   ["M9", 373.680, 310.400],
 ]
+
+# Review fixes taken back out of the RTL, each caught by a run of the bench
+[[fault]]
+name = "stale_tag_match"
+patch = "tests/cases/stale_tag_match.patch"
+fails = "bench:run/test=back_to_back"
+
+[[fault]]
+name = "registered_ready"
+patch = "tests/cases/registered_ready.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name = "drain_before_flush"
+patch = "tests/cases/drain_before_flush.patch"
+fails = "bench:run/test=csr_resets"
+
+[[fault]]
+name = "toggle_reset_flags"
+patch = "tests/cases/toggle_reset_flags.patch"
+fails = "bench:run/test=csr_resets"
+
+[[fault]]
+name = "merge_loop_depth"
+patch = "tests/cases/merge_loop_depth.patch"
+fails = "bench:run/test=single_hot"
+
+[[fault]]
+name = "ack_in_core_reset"
+patch = "tests/cases/ack_in_core_reset.patch"
+fails = "bench:run/test=csr_resets"
+
+[[fault]]
+name = "async_ready_fall"
+patch = "tests/cases/async_ready_fall.patch"
+fails = "bench:run/test=resets"
