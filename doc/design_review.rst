@@ -66,7 +66,7 @@ First review
      - A count that wraps to 0 makes a full accumulator look empty and loses the max.
      - medium
      - No empty marker. The max starts at -2^31 and the count saturates.
-     - Formal proof of both update functions (``make formal``, saturation, wrap and signed max for every value). Run back_to_back with all-negative B. No planted fault is listed, because a wrap needs 2^32 rows of one group and every run passes with a wrapping count and an empty marker.
+     - Formal proof of both update functions (``make formal``, saturation, wrap and signed max for every value). Run back_to_back with all-negative B. Planted fault ``count_wrap`` (a wrapping count and an empty marker) is caught by the proof, not by the bench, because a wrap needs 2^32 rows of one group and every run passes with it.
    * - R10
      - A spilled row was said to leave unchanged, although the ingress masks it.
      - medium

@@ -1182,3 +1182,11 @@ fails = "bench:run/test=csr_resets"
 name = "async_ready_fall"
 patch = "tests/cases/async_ready_fall.patch"
 fails = "bench:run/test=resets"
+
+# The count wrap of review case R9 needs 2^32 rows of one group, which no
+# bench run reaches, so the accumulator proof catches it
+[[fault]]
+name = "count_wrap"
+patch = "tests/cases/count_wrap.patch"
+command = "make formal"
+says = "formal: FAIL"
