@@ -6,6 +6,11 @@ package gbe_model_pkg;
 
   typedef logic [OUT_W-1:0] word_t;
 
+  // Key cache of the final revision
+  localparam int CACHE_SIZE = 8;
+  localparam logic [15:0] CACHE_CTRL_ADDRESS = 16'h001C;
+  localparam logic [15:0] CACHE_HITS_ADDRESS = 16'h0020;
+
   // Outcome of one row
   typedef struct {
     bit spill;
@@ -87,6 +92,7 @@ package gbe_model_pkg;
     int unsigned spills;
     int unsigned groups;
     int unsigned level_spills [LEVELS+1];
+    int unsigned cache_hits;
     int pending_spills [string];
     int pending_spill_count;
     int pending_results [string];
@@ -99,6 +105,7 @@ package gbe_model_pkg;
       rows = 0;
       spills = 0;
       groups = 0;
+      cache_hits = 0;
       for (int level = 0; level <= LEVELS; level++) begin
         level_spills[level] = 0;
       end
@@ -175,10 +182,76 @@ package gbe_model_pkg;
     int query_count;
     gbe_query current;
 
+    // Shadow key cache, used only with the plusarg +key_cache
+    bit key_cache;
+    bit cache_enable;
+    bit cache_valid [CACHE_SIZE];
+    bit [KEY_W-1:0] cache_key [CACHE_SIZE];
+    bit [LEN_W-1:0] cache_length [CACHE_SIZE];
+    int cache_pointer;
+    longint cache_hits;
+    longint cache_bound;
+
     function new();
+      key_cache = $test$plusargs("key_cache");
       query_count = 0;
       clear_state();
+      reset_cache();
       current = new(query_count);
+    endfunction
+
+    // Empty the shadow cache
+    function void flush_cache();
+      for (int entry = 0; entry < CACHE_SIZE; entry++) begin
+        cache_valid[entry] = 0;
+      end
+      cache_pointer = 0;
+    endfunction
+
+    // Cache state after a core reset
+    function void reset_cache();
+      flush_cache();
+      cache_enable = 1;
+      cache_hits = 0;
+      cache_bound = 0;
+    endfunction
+
+    // Look a row up, or fill it when its key is not held
+    function void cache_row(input logic [KEY_W-1:0] masked, input logic [LEN_W-1:0] length);
+      for (int entry = 0; entry < CACHE_SIZE; entry++) begin
+        if (cache_valid[entry] && cache_key[entry] == masked && cache_length[entry] == length) begin
+          if (cache_enable) begin
+            cache_hits++;
+            current.cache_hits++;
+          end
+          return;
+        end
+      end
+      cache_valid[cache_pointer] = 1;
+      cache_key[cache_pointer] = masked;
+      cache_length[cache_pointer] = length;
+      cache_pointer = (cache_pointer + 1) % CACHE_SIZE;
+    endfunction
+
+    // Effect of a CACHE_CTRL write
+    function void write_cache_ctrl(input logic [31:0] data);
+      cache_enable = data[0];
+      if (data[1]) begin
+        flush_cache();
+      end
+    endfunction
+
+    // CONFIG as the revision reads it
+    function logic [31:0] config_value();
+      return {16'd0, key_cache ? 8'd1 : 8'd0, 8'(COMBINE_DEPTH)};
+    endfunction
+
+    // Whether the revision maps an address
+    function bit mapped(input logic [15:0] address);
+      if (address inside {REG_CTRL, REG_STATUS, REG_ROWS, REG_SPILLS, REG_GROUPS, REG_QUERIES, REG_CONFIG}) begin
+        return 1;
+      end
+      return key_cache && (address == CACHE_CTRL_ADDRESS || address == CACHE_HITS_ADDRESS);
     endfunction
 
     // Clear tries and accumulators
@@ -202,6 +275,7 @@ package gbe_model_pkg;
     // Drop everything, as a core reset does
     function void reset();
       clear_state();
+      reset_cache();
       query_count++;
       current = new(query_count);
     endfunction
@@ -317,6 +391,8 @@ package gbe_model_pkg;
           group_count[code] = '0;
           group_sum[code] = '0;
           group_max[code] = MAX_EMPTY;
+        end else begin
+          cache_bound++;
         end
         if (group_count[code] != '1) begin
           group_count[code] = group_count[code] + 1'b1;
@@ -324,6 +400,9 @@ package gbe_model_pkg;
         group_sum[code] = group_sum[code] + measure_a;
         if ($signed(measure_b) > $signed(group_max[code])) begin
           group_max[code] = measure_b;
+        end
+        if (key_cache) begin
+          cache_row(mask_key(key, length), length);
         end
       end
 
@@ -345,6 +424,7 @@ package gbe_model_pkg;
       current.eoq = end_word(current.rows, current.spills, current.groups);
       current.closed = 1;
       clear_state();
+      flush_cache();
       query_count++;
       current = new(query_count);
     endfunction
