@@ -2,12 +2,12 @@ Final revision of Songkhla-GBE: the key cache
 
 This patch turns the base sources into the final revision. It adds the
 eight-entry key cache with its hit queue (rtl/top_key_cache.sv, instance
-u_key_cache), the fifth merge source with the hit arrival register, stage 3
-and the fill tap in the merge, CACHE_CTRL and CACHE_HITS in the register
-core, revision 1 in CONFIG, and the testbench's cache runs
-(tb/gbe_tb_cache_tests.svh) with the run list of the final revision. The
-Makefile applies it with patch -p1 to a copy of rtl, tb, model, designs and
-design.json.
+u_key_cache), the hit queue as the merge's fifth source with the hit
+arrival register, hit words joining merge stage 2 and the fill tap at its
+output, CACHE_CTRL and CACHE_HITS in the register core, revision 1 in
+CONFIG, and the testbench's cache runs (tb/gbe_tb_cache_tests.svh) with
+the run list of the final revision. The Makefile applies it with patch -p1
+to a copy of rtl, tb, model, designs and design.json.
 
 diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-25 12:10:02.659842727 +0000
@@ -53,15 +53,15 @@ diff -ruN a/design.json b/design.json
    "spec": "doc/plan.rst",
 diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
 --- a/rtl/gbe_pkg.sv	2026-12-25 12:10:02.656598755 +0000
-+++ b/rtl/gbe_pkg.sv	2026-12-25 12:45:34.737498702 +0000
++++ b/rtl/gbe_pkg.sv	2026-12-25 12:50:43.541458509 +0000
 @@ -34,6 +34,12 @@
    localparam int AGG_IN_DEPTH = 12;
    localparam int OUT_STAGE_DEPTH = 6;
  
-+  // Key cache and its hit queue, which holds a hit for the 12 cycles from
++  // Key cache and its hit queue, which holds a hit for the 11 cycles from
 +  // its push to its pop
 +  localparam int CACHE_ENTRIES = 8;
-+  localparam int HIT_DEPTH = 14;
++  localparam int HIT_DEPTH = 13;
 +  localparam int HIT_ANNOUNCE_DELAY = 6;
 +
    // Scan chains per level
@@ -363,8 +363,8 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
      always_ff @(posedge clk) begin
 diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 --- a/rtl/top_key_cache.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top_key_cache.sv	2026-12-25 12:45:34.736783017 +0000
-@@ -0,0 +1,236 @@
++++ b/rtl/top_key_cache.sv	2026-12-25 12:50:43.537411731 +0000
+@@ -0,0 +1,217 @@
 +// Key cache and hit queue
 +
 +module top_key_cache
@@ -415,10 +415,6 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +  logic [CACHE_ENTRIES-1:0] holds_code;
 +  logic [CACHE_ENTRIES-1:0] write;
 +  logic [INDEX_W-1:0]       pointer;
-+  logic                     fill_valid_q;
-+  logic [KEY_W-1:0]         fill_key_q;
-+  logic [LEN_W-1:0]         fill_length_q;
-+  logic [CODE_W-1:0]        fill_code_q;
 +  logic                     fill_write;
 +  logic [HIT_W-1:0]         slot_word [HIT_DEPTH];
 +  logic [SLOT_W-1:0]        write_slot;
@@ -427,7 +423,6 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +  logic [QUEUE_W-1:0]       queue_count_next;
 +  logic [HIT_ANNOUNCE_DELAY:0] announce;
 +  logic                     grant_sample;
-+  logic                     grant_delay;
 +  logic                     hit_clk;
 +
 +  // Find the first cycle of the run phase
@@ -445,7 +440,7 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +  // Compare the row with every entry
 +  for (genvar entry = 0; entry < CACHE_ENTRIES; entry++) begin : g_match
 +    assign match[entry] = valid[entry] && (entry_key[entry] == lookup_key) && (entry_length[entry] == lookup_length);
-+    assign holds_code[entry] = valid[entry] && (entry_code[entry] == fill_code_q);
++    assign holds_code[entry] = valid[entry] && (entry_code[entry] == fill_code);
 +  end
 +
 +  // A key has one code in a query and a code one key, so at most one entry
@@ -468,23 +463,11 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +    end
 +  end
 +
-+  // Register the update returns of merge stage 2
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      fill_valid_q <= 1'b0;
-+    end else begin
-+      fill_valid_q <= fill_valid;
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    fill_key_q <= fill_key;
-+    fill_length_q <= fill_length;
-+    fill_code_q <= fill_code;
-+  end
-+
-+  // Write a fill whose code is not held, at the pointer
-+  assign fill_write = fill_valid_q && (holds_code == '0) && !flush;
++  // Write an update return of merge stage 2 whose code is not held, at the
++  // pointer. The return comes straight from the stage 2 register in the
++  // spine, without a register at this end, to keep the top's flops within
++  // its scan chains.
++  assign fill_write = fill_valid && (holds_code == '0) && !flush;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || flush) begin
@@ -518,9 +501,9 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +    );
 +
 +    always_ff @(posedge entry_clk) begin
-+      stored_key <= fill_key_q;
-+      stored_length <= fill_length_q;
-+      stored_code <= fill_code_q;
++      stored_key <= fill_key;
++      stored_length <= fill_length;
++      stored_code <= fill_code;
 +    end
 +
 +    assign entry_key[entry] = stored_key;
@@ -548,7 +531,7 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +  end
 +
 +  // Move the queue pointers and count
-+  assign queue_count_next = queue_count + QUEUE_W'(push) - QUEUE_W'(grant_delay);
++  assign queue_count_next = queue_count + QUEUE_W'(push) - QUEUE_W'(grant_sample);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -560,7 +543,7 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +      if (push) begin
 +        write_slot <= (write_slot == SLOT_W'(HIT_DEPTH - 1)) ? '0 : write_slot + 1'b1;
 +      end
-+      if (grant_delay) begin
++      if (grant_sample) begin
 +        read_slot <= (read_slot == SLOT_W'(HIT_DEPTH - 1)) ? '0 : read_slot + 1'b1;
 +      end
 +      queue_count <= queue_count_next;
@@ -571,19 +554,17 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +  // Announce each word six cycles after its push, when a miss of the same
 +  // row would announce its bank word, so that the merge sees the words in
 +  // row order and does not fall idle at a switch from hits to misses. Pop it
-+  // on the delayed grant, so that it reaches stage 3 as many cycles after
-+  // the grant as a bank word does.
++  // on the sampled grant, so that it reaches merge stage 2 as many cycles
++  // after the grant as a bank word does.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      announce <= '0;
 +      grant_sample <= 1'b0;
-+      grant_delay <= 1'b0;
 +      hit_valid <= 1'b0;
 +    end else begin
 +      announce <= {announce[HIT_ANNOUNCE_DELAY-1:0], push};
 +      grant_sample <= hit_grant;
-+      grant_delay <= grant_sample;
-+      hit_valid <= grant_delay;
++      hit_valid <= grant_sample;
 +    end
 +  end
 +
@@ -591,7 +572,7 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +
 +  clock_gate u_hit_gate (
 +    .clk         (clk),
-+    .enable      (grant_delay),
++    .enable      (grant_sample),
 +    .test_enable (scan_en),
 +    .gated_clk   (hit_clk)
 +  );
@@ -603,7 +584,7 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +endmodule
 diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
 --- a/rtl/top_merge.sv	2026-12-25 12:10:02.657408593 +0000
-+++ b/rtl/top_merge.sv	2026-12-25 12:11:00.313452180 +0000
++++ b/rtl/top_merge.sv	2026-12-25 12:49:24.469190144 +0000
 @@ -16,6 +16,16 @@
    input  logic [MEAS_B_W-1:0]   ret_measure_b [BANKS],
    input  logic [1:0]            ret_reason [BANKS],
@@ -645,16 +626,16 @@ diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
    logic [WORD_W:0]     pair_word [2];
 -  logic [WORD_W+1:0]   merged;
 -  logic [NODE_W-1:0]   merged_node;
-+  logic                stage2_valid;
-+  logic [WORD_W+1:0]   stage2_word;
-+  logic [1:0]          stage2_kind;
-+  logic [CODE_W-1:0]   stage2_code;
-+  logic [KEY_W-1:0]    stage2_key;
-+  logic [LEN_W-1:0]    stage2_length;
-+  logic [MEAS_A_W-1:0] stage2_measure_a;
-+  logic [MEAS_B_W-1:0] stage2_measure_b;
-+  logic [1:0]          stage2_reason;
-+  logic [2:0]          stage2_level;
++  logic [WORD_W+1:0]   bank_word;
++  logic [1:0]          bank_kind;
++  logic [CODE_W-1:0]   bank_code;
++  logic [KEY_W-1:0]    bank_key;
++  logic [LEN_W-1:0]    bank_length;
++  logic [MEAS_A_W-1:0] bank_measure_a;
++  logic [MEAS_B_W-1:0] bank_measure_b;
++  logic [1:0]          bank_reason;
++  logic [2:0]          bank_level;
++  logic                stage2_hit;
 +  logic                arrival_valid;
 +  logic [CODE_W-1:0]   arrival_code;
 +  logic [MEAS_A_W-1:0] arrival_measure_a;
@@ -711,28 +692,31 @@ diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
      top_merge_stage #(
        .WIDTH (WORD_W)
-@@ -153,13 +178,57 @@
-     .left_word   (pair_word[0]),
-     .right_valid (pair_valid[1]),
-     .right_word  (pair_word[1]),
+@@ -144,22 +169,55 @@
+     );
+   end
+ 
+-  top_merge_stage #(
+-    .WIDTH (WORD_W + 1)
+-  ) u_final (
+-    .clk         (clk),
+-    .rst_n       (rst_n),
+-    .left_valid  (pair_valid[0]),
+-    .left_word   (pair_word[0]),
+-    .right_valid (pair_valid[1]),
+-    .right_word  (pair_word[1]),
 -    .out_valid   (in_valid),
 -    .out_word    (merged)
-+    .out_valid   (stage2_valid),
-+    .out_word    (stage2_word)
-   );
- 
-   // Form the group code from the stage sides
+-  );
+-
+-  // Form the group code from the stage sides
 -  assign {in_code[CODE_W-1:NODE_W], in_kind, merged_node, in_key, in_length,
 -          in_measure_a, in_measure_b, in_reason, in_level} = merged;
 -  assign in_code[NODE_W-1:0] = merged_node;
-+  assign {stage2_code[CODE_W-1:NODE_W], stage2_kind, stage2_code[NODE_W-1:0], stage2_key, stage2_length,
-+          stage2_measure_a, stage2_measure_b, stage2_reason, stage2_level} = stage2_word;
-+
-+  // Send the update returns to the key cache
-+  assign fill_valid = stage2_valid && (stage2_kind == RET_UPDATE);
-+  assign fill_key = stage2_key;
-+  assign fill_length = stage2_length;
-+  assign fill_code = stage2_code;
++  // Select the bank word of the two pairs
++  assign bank_word = pair_valid[0] ? {1'b0, pair_word[0]} : {1'b1, pair_word[1]};
++  assign {bank_code[CODE_W-1:NODE_W], bank_kind, bank_code[NODE_W-1:0], bank_key, bank_length,
++          bank_measure_a, bank_measure_b, bank_reason, bank_level} = bank_word;
 +
 +  // Take the hit word at the east end of the middle channel
 +  always_ff @(posedge clk) begin
@@ -749,29 +733,36 @@ diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
 +    arrival_measure_b <= hit_measure_b;
 +  end
 +
-+  // Merge the banks' words with the hits in stage 3. Both reach it five
-+  // registers after their grant and the grants come one a cycle, so the two
-+  // sides never hold a word together. A hit word carries whatever key,
-+  // length, reason and level stage 2 holds, which the aggregator ignores in
-+  // an update.
++  // Merge the pairs and the hit word in stage 2. Every word reaches it four
++  // registers after its grant and the grants come one a cycle, so no two
++  // inputs hold a word together. A hit word carries whatever key, length,
++  // reason and level the pairs hold, which the aggregator ignores in an
++  // update.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      in_valid <= 1'b0;
 +    end else begin
-+      in_valid <= stage2_valid || arrival_valid;
++      in_valid <= pair_valid[0] || pair_valid[1] || arrival_valid;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    in_kind <= stage2_valid ? stage2_kind : RET_UPDATE;
-+    in_code <= stage2_valid ? stage2_code : arrival_code;
-+    in_measure_a <= stage2_valid ? stage2_measure_a : arrival_measure_a;
-+    in_measure_b <= stage2_valid ? stage2_measure_b : arrival_measure_b;
-+    in_key <= stage2_key;
-+    in_length <= stage2_length;
-+    in_reason <= stage2_reason;
-+    in_level <= stage2_level;
++    stage2_hit <= arrival_valid;
++    in_kind <= arrival_valid ? RET_UPDATE : bank_kind;
++    in_code <= arrival_valid ? arrival_code : bank_code;
++    in_measure_a <= arrival_valid ? arrival_measure_a : bank_measure_a;
++    in_measure_b <= arrival_valid ? arrival_measure_b : bank_measure_b;
++    in_key <= bank_key;
++    in_length <= bank_length;
++    in_reason <= bank_reason;
++    in_level <= bank_level;
 +  end
++
++  // Send the update returns of the banks to the key cache
++  assign fill_valid = in_valid && !stage2_hit && (in_kind == RET_UPDATE);
++  assign fill_key = in_key;
++  assign fill_length = in_length;
++  assign fill_code = in_code;
  
  endmodule
 diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
