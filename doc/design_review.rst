@@ -145,7 +145,7 @@ key cache. The runs named here are runs of the final revision's testbench.
    * - K1
      - Every new flop was said to reset, but the entries, hit queue words and hit output load through clock gates from a shared bus, so about 1,600 reset gates were missing from the cell count.
      - medium
-     - Only the 72 control flops reset, and they are listed. Data fields are don't-care while their valid bit or count is low, and the reset lengths stand.
+     - Only the 77 control flops reset, and they are listed. Data fields are don't-care while their valid bit or count is low, and the reset lengths stand.
      - Runs cache_resets and resets (rst_n alone during hit traffic, then an empty cache), synthesis of the final top.
    * - K2
      - P inverts only on the edge that clears every valid bit, so every valid entry has the current parity and the parity compares are constant. Their mutants survive every test.
@@ -170,15 +170,15 @@ key cache. The runs named here are runs of the final revision's testbench.
    * - K6
      - The final top's synthesized count was compared with a placed budget, and the placed total was understated.
      - low
-     - Placed counts use the Levels table's basis: about 28,000 for the final top and 122,500 for all levels against 111,000. The excess comes from the base, and neither budget holds.
-     - Synthesis of the final top (cell count). The placed count waits for its layout.
+     - Placed counts use the Levels table's basis: about 29,000 for the final top and 123,500 for all levels against 111,000. Most of the excess comes from the base, and neither budget holds.
+     - Synthesis of the final top (``make synth-final``: 15,756 cells, 4,890 more than the base top). The placed count waits for its layout.
    * - K7
      - The spine's room for stage 3 and the hit arrival register was not checked.
      - low
-     - Over the aggregator's ``in_`` pins and 20 um on each side the spine holds 1,134 um2 of sites and 389 um2 of cells, about 46% with the revision.
+     - Over the aggregator's ``in_`` pins and 20 um on each side the spine holds 1,134 um2 of sites and 389 um2 of cells. Stage 3 was later dropped for the scan limit, and the hit arrival and fifth source make it about 39% full.
      - Placement of the final top (not run yet).
    * - K8
      - The lookup was counted at 12 gate levels, and a recount gives 14 to 15.
      - low
      - The plan counts 15 levels and about 0.25 ns of slack. The valid bit enters the compare tree from its register.
-     - Synthesis of the final top (worst slack).
+     - Synthesis of the final top: no cache path among the 20 worst, and the clock met with 3 ps to spare by the layout estimate.

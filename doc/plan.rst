@@ -371,10 +371,9 @@ in registers from a send to the next send that its credit allows:
      - inside the bank, against its own pipeline
      - 8
 
-The aggregator input FIFO holds 12 words. The final revision adds a third
-merge level for the key cache, which lengthens that loop to 10, and the
-aggregator's database does not change then, so the base revision already
-carries the margin.
+The aggregator input FIFO holds 12 words. The final revision's hit words
+join the merge at stage 2, so that loop stays at 9 there too, and the
+aggregator's database does not change.
 
 Every partition port is one flop to one flop across a channel of at most
 12 um. At SS the top's flop and output inverter take about 155 ps, a
@@ -472,7 +471,8 @@ one row, or need a filter on the bank's returns, and it would spend the
 bank's bandwidth that the cache saves.
 
 A hit word carries the kind update, the code and both measures. Its key,
-length, reason and level are zero, because the aggregator reads only the
+length, reason and level are not defined (they are whatever the merge's
+first stage holds in that cycle), because the aggregator reads only the
 kind, code and measures of an update.
 
 Entries and lookup
@@ -507,9 +507,10 @@ Fill and replacement
 Fills come only from the banks' update returns, taken at the output of merge
 stage 2, where the word carries the code ``{bank, node}`` with its key and
 length. Spills, rebuilt keys and done words never fill, and neither do hit
-words, which join the merge after stage 2. The word is loaded into the fill
-register in the west strip, and in the next cycle it is written, unless one
-of these holds:
+words, which stage 2 marks with a flag. The word drives the entries and
+their code compares straight from the stage 2 register, across the middle
+channel, and it is written at the end of the same cycle, unless one of these
+holds:
 
 * a valid entry holds the same code, so the key is already in the cache,
 * a flush takes effect at the end of that cycle.
@@ -606,36 +607,48 @@ pulses ``ret_avail``, and the merge counts these words as it counts a
 bank's. A source with a word available now waits for at most four grants
 to the other sources.
 
-The third merge level is stage 3, a registered 2:1 select like the others.
-Its left input is the stage 2 output, carrying the banks' words, and its
-right input is the hit path. Its register drives the aggregator's ``in_``
-ports. Stage 3 never receives two words in one cycle, because every source's
-word reaches its input exactly five cycles after the grant decision and
-there is one grant a cycle. The hit path takes its five cycles from these
-registers: the grant register in the spine, a grant sample and a grant delay
-in the west strip, the hit output register into which the queue head is
-popped, and the hit arrival register at the east end of the middle channel.
-The grant is delayed rather than the word, since a one-bit register costs
-less than a word register.
+Hit words join the merge at stage 2, which becomes a registered 3:1 select
+of the two pair stages and the hit path and still drives the aggregator's
+``in_`` ports. Stage 2 never receives two words in one cycle, because every
+source's word reaches its input exactly four registers after the grant
+decision and there is one grant a cycle. The hit path takes its four
+registers from the grant register in the spine, a grant sample in the west
+strip, the hit output register into which the queue head is popped, and the
+hit arrival register at the east end of the middle channel.
 
-The grant-to-credit loop is 10 registers for both kinds of source:
+The grant-to-credit loop is 9 registers for both kinds of source, as in the
+base revision:
 
-* bank: grant, bank port, ``ret_``, stage 1, stage 2, stage 3, aggregator
-  port, FIFO pop, credit, top port
-* hit queue: grant, grant sample, grant delay, hit output, hit arrival,
-  stage 3, aggregator port, FIFO pop, credit, top port
+* bank: grant, bank port, ``ret_``, stage 1, stage 2, aggregator port, FIFO
+  pop, credit, top port
+* hit queue: grant, grant sample, hit output, hit arrival, stage 2,
+  aggregator port, FIFO pop, credit, top port
 
 The aggregator's input FIFO holds 12 words, which covers the loop, so the
 merge still sends one word every cycle and the aggregator's database does
 not change.
 
-The hit queue holds ``HIT_DEPTH`` = 8 words of 107 bits (code, measure A,
+The merge is busy in every cycle at one row a cycle, so a cycle in which no
+source has a word available is lost for good. A hit announced as soon as it
+is pushed (cycle 3 below) reaches the merge six cycles before the return of
+a miss of the same row would, and at each switch from hits to misses the
+merge then waits for the misses. With the announcement at once and a queue
+of 8 words the RTL gave 98.04% of a row a cycle in the workload run, 98.75%
+with one hot group and 89% with a hot set in one SRAM. The queue therefore
+announces each hit six cycles after its push, through a shift register of
+one-bit flops, which is when an idle bank announces the return of a miss
+dispatched in the same cycle. The merge then sees the words in the order of
+the rows, and the three runs give 99.95%, 99.85% and 100%.
+
+The hit queue holds ``HIT_DEPTH`` = 13 words of 107 bits (code, measure A,
 measure B). Its loop, from a push to the push that the freed entry allows,
-is 7 registers: ``hit_avail``, the merge's pulse register, the available
-count, the grant, the grant sample, the grant delay and the queue count. Eight
-words therefore take a hit every cycle, as a single hot group needs. The
-room flag of the queue is a register, to keep the dispatch off the
-``row_ready`` path, which is the top's tightest path.
+is 12 registers: the seven announcement registers (``hit_avail`` the last),
+the merge's pulse register, the available count, the grant, the grant
+sample and the queue count. Thirteen words therefore take a hit every
+cycle, as a single hot group needs, with one word to spare. With 12 words
+and none to spare the one-hot-group run fell to 96.87%. The room flag of
+the queue is a register, to keep the dispatch off the ``row_ready`` path,
+which is the top's tightest path.
 
 Cycle by cycle
 ~~~~~~~~~~~~~~
@@ -657,33 +670,34 @@ queue empty and the merge idle:
    * - 2
      - west strip
      - Row at the head of the buffer, pushed into the hit queue.
-   * - 3
+   * - 3 to 8
      - west strip
-     - ``hit_avail`` pulse.
-   * - 4
-     - spine
-     - Pulse registered in the merge.
-   * - 5
-     - spine
-     - Available count 1, grant decision, aggregator credit taken.
-   * - 6
-     - spine
-     - Grant register.
-   * - 7
-     - west strip
-     - Grant sample.
-   * - 8
-     - west strip
-     - Grant delay, queue head popped at the end of the cycle.
+     - Announcement delay.
    * - 9
      - west strip
-     - Hit output register drives the middle channel.
+     - ``hit_avail`` pulse, in the cycle in which an idle bank pulses
+       ``ret_avail`` for a miss dispatched in cycle 2.
    * - 10
      - spine
-     - Hit arrival register, the right input of stage 3.
+     - Pulse registered in the merge.
    * - 11
      - spine
-     - Stage 3 register on the aggregator's ``in_`` ports.
+     - Available count 1, grant decision, aggregator credit taken.
+   * - 12
+     - spine
+     - Grant register.
+   * - 13
+     - west strip
+     - Grant sample, queue head popped at the end of the cycle.
+   * - 14
+     - west strip
+     - Hit output register drives the middle channel.
+   * - 15
+     - spine
+     - Hit arrival register, an input of stage 2.
+   * - 16
+     - spine
+     - Stage 2 register on the aggregator's ``in_`` ports.
 
 A miss reaches its bank as in the base revision. Its update return, with the
 grant decision in cycle t, fills the cache:
@@ -708,13 +722,10 @@ grant decision in cycle t, fills the cache:
      - spine
      - Stage 1.
    * - t+5
-     - spine
-     - Stage 2 with the code, the left input of stage 3 and the fill tap.
-   * - t+6
      - spine, west strip
-     - Stage 3 register. Fill register, checked and written at the end of
-       the cycle.
-   * - t+7
+     - Stage 2 with the code on the aggregator's ``in_`` ports and the fill
+       tap. The fill is checked and written at the end of the cycle.
+   * - t+6
      - west strip
      - Lookups see the new entry.
 
@@ -748,7 +759,7 @@ Where requests meet
    * - A flush or a change of CACHE_CTRL.enable while hits wait in the
        ingress buffer or the hit queue
      - They stay hits with their codes.
-   * - A bank word and a hit word for stage 3 in one cycle
+   * - A bank word and a hit word for stage 2 in one cycle
      - Cannot occur, as shown above.
    * - Hit queue full
      - The head waits, with the rows behind it, as for a bank without credit,
@@ -772,20 +783,20 @@ CACHE_CTRL returns to its reset value and CACHE_HITS to 0. A flush is a
 single edge, so a reset at any time around a flush leaves the same empty
 cache. ``csr_rst_n`` alone leaves the cache running.
 
-As in the rest of the top, only the control flops reset, 72 in all:
+As in the rest of the top, only the control flops reset, 77 in all:
 
 * west strip: the eight valid bits, the replacement pointer, the run flag
-  that finds the query start, the fill register's valid bit, the hit
-  event, the hit queue's read and write pointers, count and room flag,
-  ``hit_avail``, the grant sample and delay and the hit output's valid bit,
+  that finds the query start, the hit event, the hit queue's read and write
+  pointers, count and room flag, the seven announcement registers, the
+  grant sample and the hit output's valid bit,
 * spine: the hit queue's pulse register, available count and grant, the
-  hit arrival's valid bit and the stage 3 valid bit,
+  round robin's third bit and the hit arrival's valid bit,
 * north strip: CACHE_CTRL (enable and the flush pulse) and CACHE_HITS.
 
-The data fields (entry key, length and code, the fill register's word, the
-hit queue words, the hit output, hit arrival and stage 3 words, and the hit
-bit and code in the ingress buffer slots) have no reset and are don't-care
-while their valid bit or count says that they hold nothing. Each listed
+The data fields (entry key, length and code, the hit queue words, the hit
+output and hit arrival words, the hit flag of stage 2, and the hit bit and
+code in the ingress buffer slots) have no reset and are don't-care while
+their valid bit or count says that they hold nothing. Each listed
 flop clears on the first edge of its region's reset, so the minimum length
 of either reset does not change.
 
@@ -816,73 +827,49 @@ back or for writes made while rows are in flight.
 Sizes and scan
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 14 12 14
+=====================================================  ===========  =====
+Part                                                   Place        Flops
+=====================================================  ===========  =====
+entries (8 x 80) and pointer                           west strip   643
+hit queue (13 x 107), pointers, count and room flag    west strip   1,404
+hit output, grant sample, announcement delay           west strip   116
+ingress buffer slots (3 x 12), hit event, query start  west strip   38
+hit arrival, fifth source, hit flag of stage 2         spine        117
+CACHE_CTRL and CACHE_HITS                              north strip  34
+total                                                               2,352
+=====================================================  ===========  =====
 
-   * - Part
-     - Place
-     - Flops
-     - Other cells
-   * - entries (8 x 80) and pointer
-     - west strip
-     - 643
-     - 800
-   * - fill register and write
-     - west strip
-     - 80
-     - 160
-   * - hit queue (8 x 107) with its pointers, count and room flag
-     - west strip
-     - 867
-     - 470
-   * - hit output, grant sample and delay, ``hit_avail``
-     - west strip
-     - 111
-     - 20
-   * - ingress buffer slots (3 x 12), hit event, query start
-     - west strip
-     - 38
-     - 60
-   * - hit arrival, fifth source, stage 3
-     - spine
-     - 298
-     - 220
-   * - CACHE_CTRL and CACHE_HITS
-     - north strip
-     - 34
-     - 130
-   * - total
-     -
-     - 2,071
-     - 1,860
-
-The other cells are counted gate by gate at about 0.1 um2 each, as in the
-base top's synthesis. They hold the eight 68-bit lookup compares (about
-740), the 8:1 read select of the hit queue, the select of stage 3 and 17
-clock gates, one for each entry, each hit queue word and the hit output
-register. The revision comes to about 3,930 cells, or about 950 um2 with the
-flops as ``SDFH``, and the final top synthesizes to about 14,800 cells with
-the base top's 10,861.
+The synthesis of the final top (``make synth-final``) gives 15,756 cells,
+6,599 of them registers, against the base top's 10,866 and 4,247, so the
+revision adds 4,890 cells, 2,352 of them flops. Among the others are the
+eight 68-bit lookup compares, the 13:1 read select of the hit queue, the 3:1
+select of stage 2 and 22 clock gates, one for each entry, each hit queue word
+and the hit output register. The revision is about 22% over the 4,000
+cells of the requirement, and the hit queue's six extra words, which the
+row rate needs (section Merge with five sources), account for most of it.
 
 Placed cells are counted on the basis of the Levels table. The final top
-places the base top's 23,400, the revision's 3,930, about 190 drivers of
+places the base top's 23,400, the revision's 4,890, about 190 drivers of
 the channel nets and about 500 fan-out buffers on the lookup key and the
-fill word, about 28,000 in all. All levels then place about 122,500 cells
-against the 111,000 of the requirement. The excess comes from the base,
-which places 117,855 cells against its 107,000 (``census-1``), and the
-revision itself adds about 4,600 placed cells against the 4,000 that the
-requirement gives it. Neither the final top nor the total is within its
+fill word, about 29,000 in all. All levels then place about 123,500 cells
+against the 111,000 of the requirement. Most of the excess comes from the
+base, which places 117,855 cells against its 107,000 (``census-1``), and
+the revision itself adds about 5,600 placed cells against the 4,000 that
+the requirement gives it. Neither the final top nor the total is within its
 budget, and the recovery listed with the census is what can reduce both.
 
 Every new flop is on ``clk``, so it joins chains 0 to 10, and chain 11 on
 ``csr_clk`` is unchanged. The chain report of the base top's layout
 (``top-route-2``, as signed off in ``top-signoff-2``) lists 4,183 ``clk``
-flops in those chains (ten of 381 and one of 373). With the
-revision's 2,071 they hold 6,254, at most 569 a chain against the limit of
-600, so the 64 scan ports are enough. The revision could add up to 2,417
-flops on ``clk`` before a chain passes the limit. The new flops have no
-crossing, so ``SCAN_END_AVOID`` stays as it is.
+flops in those chains (ten of 381 and one of 373). With the revision's
+2,352 they hold 6,535, at most 595 a chain against the limit of 600, so the
+64 scan ports are enough. The limit leaves the revision 2,417 flops, and it
+set the design of the hit path: a third merge level (183 flops, and one
+more word in the hit queue for its cycle) and a fill register at the
+channel's west end (80 flops) would have taken the revision to about 2,720
+flops, so the hit words join stage 2 and the fill tap drives the entries
+directly. The new flops have no crossing,
+so ``SCAN_END_AVOID`` stays as it is.
 
 Floorplan
 ~~~~~~~~~
@@ -895,21 +882,23 @@ The west strip runs from x 2.16 to 45.36, and the row pins take y 103 to
 223 on the west edge. The middle channel runs from y 157.68 to 168.48
 between ``u_bank1`` and ``u_bank2``, and it meets the spine (x 233.71 to
 244.51) at the middle of the aggregator's ``in_`` pins. The cache's west
-part, about 790 um2 of cells, is placed in the west strip between y 118 and
-208, between the ingress and the channel's west end. Those rows hold
-3,713 um2 of sites and 554 um2 of cells today, so with the cache they are
-about 36% full, under the placement density of 55%. The hit arrival
-register, the fifth source and stage 3, about 130 um2, go in the spine at
-the channel's east end, next to the aggregator's ``in_`` pins. The spine
-rows from y 117 to 222, the span of those pins and 20 um on each side, hold
-1,134 um2 of sites and 389 um2 of cells today (stage 2 among them), so with
-the revision they are about 46% full.
+part, about 1,000 um2 of cells with the flops as ``SDFH`` (from the 973 um2
+that synthesis adds), is placed in the west strip between y 118 and 208,
+between the ingress and the channel's west end. Those rows hold 3,713 um2
+of sites and 554 um2 of cells today, so with the cache they are about 42%
+full, under the placement density of 55%. The hit arrival register and the
+fifth source, about 50 um2, go in the spine at the channel's east end, next
+to the aggregator's ``in_`` pins and stage 2. The spine rows from y 117 to
+222, the span of those pins and 20 um on each side, hold 1,134 um2 of sites
+and 389 um2 of cells today (stage 2 among them), so with the revision they
+are about 39% full.
 
 The registers at the two ends of the channel are fenced to boxes at its
 mouths, so that no channel net runs far inside a strip. The hit output, the
-fill register, the grant sample and ``hit_avail`` go in x 30 to 45.36 and y
-146 to 180 in the west strip (522 um2 of sites, 194 um2 of cells today,
-about 51% with these 191 flops). The hit arrival register and the grant
+grant sample, the announcement delay and the buffers where the fill tap
+fans out to the entries go in x 30 to 45.36 and y 146 to 180 in the west
+strip (522 um2 of sites, 194 um2 of cells today, about 46% with these 116
+flops and 80 buffers). The hit arrival register and the grant
 register go in x 232.5 to 244.51 and y 146 to 180 in the spine (408 um2,
 155 um2 today, about 48% with them). A channel net is then at most about
 240 um long: 27 um in the west box, 188 um of channel and 23 um in the
@@ -917,7 +906,9 @@ spine box.
 
 The channel carries 190 wires: the hit word (108), the fill tap (80), the
 grant and ``hit_avail``. Each runs about 190 um from a register at one end
-to a register at the other, on M4 and M6, the channel's horizontal layers.
+to a register at the other, on M4 and M6, the channel's horizontal layers,
+but for the fill tap, which ends at the buffers that fan it out to the
+eight entries and their code compares.
 Under the pass band (x 169.39 to 229.39) they keep to the channel's rows
 outside the seven repeater rows, and they never use M7. Outside those rows
 the channel offers about 180 M4 and 120 M6 tracks. An Elmore estimate with
@@ -946,26 +937,27 @@ a copy.
      - Change
    * - ``rtl/top_key_cache.sv`` (new)
      - Entries, lookup, hit event, fill and replacement, the flush block,
-       the hit queue, the grant sample and delay and the hit output
-       register. Instance ``u_key_cache`` on the west strip's reset.
+       the hit queue with its announcement delay, the grant sample and the
+       hit output register. Instance ``u_key_cache`` on the west strip's
+       reset.
    * - ``rtl/top_ingress.sv``
      - Lookup in the capture cycle, hit bit and code in the buffer slot,
        dispatch of hits into the hit queue.
    * - ``rtl/top_merge.sv``
-     - Fifth source, hit arrival register, stage 3 and the fill tap at the
-       stage 2 output.
+     - Fifth source, hit arrival register, the hit words into stage 2 and
+       the fill tap at its output.
    * - ``rtl/top_csr_core.sv``
      - CACHE_CTRL, CACHE_HITS and the registered flush pulse.
    * - ``rtl/gbe_pkg.sv``
-     - ``CACHE_ENTRIES`` = 8, ``HIT_DEPTH`` = 8, the two register
-       addresses and ``REVISION`` = 1.
+     - ``CACHE_ENTRIES`` = 8, ``HIT_DEPTH`` = 13, ``HIT_ANNOUNCE_DELAY`` =
+       6, the two register addresses and ``REVISION`` = 1.
    * - ``rtl/gbe_top.sv``
      - The cache instance and its wiring.
 
 The flush rules are one small always block in ``top_key_cache``, which makes
 the flush pulse from the query start and the command. The valid bits and
-the pointer take that pulse. The cache finds the query start itself, as the run phase after a cycle in another
-phase, so ``top_query`` does not change.
+the pointer take that pulse. The cache finds the query start itself, as the
+run phase after a cycle in another phase, so ``top_query`` does not change.
 
 The paths that the revision adds, in the order of their expected slack:
 
@@ -989,9 +981,18 @@ The paths that the revision adds, in the order of their expected slack:
        to 1.0 ns, about 0.25 ns of slack. The valid bit enters the AND tree
        straight from its register.
    * - fill write
-     - Fill register, eight 11-bit code compares, the drop decision and the
-       entries' clock gate enables.
+     - Stage 2 register, about 240 um of channel and fan-out buffers, eight
+       11-bit code compares, the drop decision and the entries' clock gate
+       enables, about 0.9 ns.
    * - middle channel
      - Register, driver and about 190 um of M4 or M6 into a register.
-   * - stage 3
-     - 2:1 select into the register on the aggregator's ports.
+   * - stage 2
+     - 3:1 select into the register on the aggregator's ports.
+
+The synthesis of the final top estimates the clock met with 3 ps to spare
+once wires, the clock tree and port buffers are counted (8 ps in the base
+top), on the base's own ``row_ready`` path through the ingress buffer's read
+pointer, which now also passes the hit select. With ideal clocks its 20
+worst paths all end in the register core's counters, as in the base top
+(the worst at -67 ps against -27 ps in the base), and none is a path of the
+cache.
