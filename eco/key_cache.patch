@@ -10,8 +10,8 @@ the run list of the final revision. The Makefile applies it with patch -p1
 to a copy of rtl, tb, model, designs and design.json.
 
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 12:10:02.659842727 +0000
-+++ b/design.json	2026-12-25 12:45:29.054901756 +0000
+--- a/design.json	2026-12-25 13:07:31.115952238 +0000
++++ b/design.json	2026-12-25 13:07:31.126610552 +0000
 @@ -22,6 +22,7 @@
      "rtl/top_csr_counter.sv",
      "rtl/top_csr_front.sv",
@@ -52,8 +52,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
---- a/rtl/gbe_pkg.sv	2026-12-25 12:10:02.656598755 +0000
-+++ b/rtl/gbe_pkg.sv	2026-12-25 12:50:43.541458509 +0000
+--- a/rtl/gbe_pkg.sv	2026-12-25 13:07:31.113492445 +0000
++++ b/rtl/gbe_pkg.sv	2026-12-25 13:07:31.133525224 +0000
 @@ -34,6 +34,12 @@
    localparam int AGG_IN_DEPTH = 12;
    localparam int OUT_STAGE_DEPTH = 6;
@@ -79,8 +79,8 @@ diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
    // Query phases
    localparam logic [2:0] PHASE_INIT = 3'd0;
 diff -ruN a/rtl/gbe_top.sv b/rtl/gbe_top.sv
---- a/rtl/gbe_top.sv	2026-12-25 12:10:02.656651748 +0000
-+++ b/rtl/gbe_top.sv	2026-12-25 12:11:06.029387810 +0000
+--- a/rtl/gbe_top.sv	2026-12-25 13:07:31.113555284 +0000
++++ b/rtl/gbe_top.sv	2026-12-25 13:07:31.133922405 +0000
 @@ -69,6 +69,30 @@
    logic [1:0]          ret_reason [BANKS];
    logic [2:0]          ret_level [BANKS];
@@ -190,8 +190,8 @@ diff -ruN a/rtl/gbe_top.sv b/rtl/gbe_top.sv
  
    // Pass stream, stage 1 south and stage 2 north
 diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
---- a/rtl/top_csr_core.sv	2026-12-25 12:10:02.657097896 +0000
-+++ b/rtl/top_csr_core.sv	2026-12-25 12:11:00.324411810 +0000
+--- a/rtl/top_csr_core.sv	2026-12-25 13:07:31.113991577 +0000
++++ b/rtl/top_csr_core.sv	2026-12-25 13:07:31.134281638 +0000
 @@ -20,7 +20,10 @@
    input  logic        spill_event,
    input  logic        result_event,
@@ -261,8 +261,8 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
      endcase
    end
 diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
---- a/rtl/top_ingress.sv	2026-12-25 12:10:02.657352898 +0000
-+++ b/rtl/top_ingress.sv	2026-12-25 12:10:47.044644141 +0000
+--- a/rtl/top_ingress.sv	2026-12-25 13:07:31.114135444 +0000
++++ b/rtl/top_ingress.sv	2026-12-25 13:07:31.134550769 +0000
 @@ -17,12 +17,22 @@
    output logic [KEY_W-1:0]     bank_key,
    output logic [LEN_W-1:0]     bank_length,
@@ -363,7 +363,7 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
      always_ff @(posedge clk) begin
 diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 --- a/rtl/top_key_cache.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top_key_cache.sv	2026-12-25 12:50:43.537411731 +0000
++++ b/rtl/top_key_cache.sv	2026-12-25 13:07:31.134737678 +0000
 @@ -0,0 +1,217 @@
 +// Key cache and hit queue
 +
@@ -404,26 +404,26 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +  localparam int QUEUE_W = $clog2(HIT_DEPTH + 1);
 +  localparam int HIT_W = CODE_W + MEAS_A_W + MEAS_B_W;
 +
-+  logic                     was_run;
-+  logic                     query_start;
-+  logic                     flush;
-+  logic [CACHE_ENTRIES-1:0] valid;
-+  logic [KEY_W-1:0]         entry_key [CACHE_ENTRIES];
-+  logic [LEN_W-1:0]         entry_length [CACHE_ENTRIES];
-+  logic [CODE_W-1:0]        entry_code [CACHE_ENTRIES];
-+  logic [CACHE_ENTRIES-1:0] match;
-+  logic [CACHE_ENTRIES-1:0] holds_code;
-+  logic [CACHE_ENTRIES-1:0] write;
-+  logic [INDEX_W-1:0]       pointer;
-+  logic                     fill_write;
-+  logic [HIT_W-1:0]         slot_word [HIT_DEPTH];
-+  logic [SLOT_W-1:0]        write_slot;
-+  logic [SLOT_W-1:0]        read_slot;
-+  logic [QUEUE_W-1:0]       queue_count;
-+  logic [QUEUE_W-1:0]       queue_count_next;
-+  logic [HIT_ANNOUNCE_DELAY:0] announce;
-+  logic                     grant_sample;
-+  logic                     hit_clk;
++  logic                         was_run;
++  logic                         query_start;
++  logic                         flush;
++  logic [CACHE_ENTRIES-1:0]     valid;
++  logic [KEY_W-1:0]             entry_key [CACHE_ENTRIES];
++  logic [LEN_W-1:0]             entry_length [CACHE_ENTRIES];
++  logic [CODE_W-1:0]            entry_code [CACHE_ENTRIES];
++  logic [CACHE_ENTRIES-1:0]     match;
++  logic [CACHE_ENTRIES-1:0]     holds_code;
++  logic [CACHE_ENTRIES-1:0]     write;
++  logic [INDEX_W-1:0]           pointer;
++  logic                         fill_write;
++  logic [HIT_W-1:0]             slot_word [HIT_DEPTH];
++  logic [SLOT_W-1:0]            write_slot;
++  logic [SLOT_W-1:0]            read_slot;
++  logic [QUEUE_W-1:0]           queue_count;
++  logic [QUEUE_W-1:0]           queue_count_next;
++  logic [HIT_ANNOUNCE_DELAY:0]  announce;
++  logic                         grant_sample;
++  logic                         hit_clk;
 +
 +  // Find the first cycle of the run phase
 +  always_ff @(posedge clk) begin
@@ -583,8 +583,8 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +
 +endmodule
 diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
---- a/rtl/top_merge.sv	2026-12-25 12:10:02.657408593 +0000
-+++ b/rtl/top_merge.sv	2026-12-25 12:49:24.469190144 +0000
+--- a/rtl/top_merge.sv	2026-12-25 13:07:31.114186762 +0000
++++ b/rtl/top_merge.sv	2026-12-25 13:07:31.135080413 +0000
 @@ -16,6 +16,16 @@
    input  logic [MEAS_B_W-1:0]   ret_measure_b [BANKS],
    input  logic [1:0]            ret_reason [BANKS],
@@ -766,8 +766,8 @@ diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
  
  endmodule
 diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
---- a/tb/gbe_tb.sv	2026-12-25 12:10:02.658209729 +0000
-+++ b/tb/gbe_tb.sv	2026-12-25 12:29:38.540002963 +0000
+--- a/tb/gbe_tb.sv	2026-12-25 13:07:31.114597967 +0000
++++ b/tb/gbe_tb.sv	2026-12-25 13:07:31.135422023 +0000
 @@ -108,6 +108,7 @@
    `include "gbe_tb_scoreboard.svh"
    `include "gbe_tb_drivers.svh"
@@ -839,8 +839,8 @@ diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
  
 diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 --- a/tb/gbe_tb_cache_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/gbe_tb_cache_tests.svh	2026-12-25 12:29:38.512283457 +0000
-@@ -0,0 +1,498 @@
++++ b/tb/gbe_tb_cache_tests.svh	2026-12-25 13:07:31.135588446 +0000
+@@ -0,0 +1,529 @@
 +// Key cache tests
 +
 +  longint hits_cleared;
@@ -978,6 +978,34 @@ diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 +    end
 +  endtask
 +
++  // A fill whose code an entry holds is dropped, for the key in each entry
++  // A row of a held key sent with enable clear misses and returns the held
++  // code. Were that fill written again, the copy would take the next entry,
++  // and the last of the new keys that follow would evict entry 0 early.
++  task automatic held_code_fills();
++    logic [KEY_W-1:0] filler [$];
++    logic [KEY_W-1:0] held;
++    for (int entry = 0; entry < 8; entry++) begin
++      cache_ctrl(32'h3);
++      filler.delete();
++      for (int i = 0; i < entry; i++) begin
++        filler.push_back(random_key(8));
++        send_paced(filler[i], 8, 0);
++      end
++      held = random_key(8);
++      send_paced(held, 8, 0);
++      cache_ctrl(32'h0);
++      send_paced(held, 8, 0);
++      cache_ctrl(32'h1);
++      for (int i = entry + 1; i < 8; i++) begin
++        send_paced(random_key(8), 8, 0);
++      end
++      send_paced(entry == 0 ? held : filler[0], 8, 0);
++      send_paced(held, 8, 0);
++      expect_hits($sformatf("held code in entry %0d", entry));
++    end
++  endtask
++
 +  // Hit and miss streams
 +  task automatic test_cache_hits();
 +    logic [KEY_W-1:0] hot [$];
@@ -994,6 +1022,9 @@ diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 +    paced_stream(160, 10, 1);
 +    expect_hits("paced stream with writes");
 +    cache_ctrl(32'h1);
++
++    $display("Fills of held codes, one key in each entry");
++    held_code_fills();
 +
 +    // Miss stream: every key new
 +    $display("Back-to-back miss stream");
@@ -1340,8 +1371,8 @@ diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 +    wait_queries(1, 20000);
 +  endtask
 diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
---- a/tb/gbe_tb_tests.svh	2026-12-25 12:10:02.658394605 +0000
-+++ b/tb/gbe_tb_tests.svh	2026-12-25 12:11:54.161486155 +0000
+--- a/tb/gbe_tb_tests.svh	2026-12-25 13:07:31.114775424 +0000
++++ b/tb/gbe_tb_tests.svh	2026-12-25 13:07:31.136219278 +0000
 @@ -1084,7 +1084,7 @@
        fail("access completed across csr_rst_n");
      end
