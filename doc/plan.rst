@@ -590,10 +590,10 @@ A command runs as follows, with a the access cycle:
 =======  ===================================================================
 Cycle    Event
 =======  ===================================================================
-a        CACHE_CTRL written, lookups see the old entries, the fill is written
-a+1      flush pulse, lookups see the old entries, the fill is dropped
+a        CACHE_CTRL written, lookups see the old entries, a fill is written
+a+1      flush pulse, lookups see the old entries, a fill is dropped
 end a+1  valid bits and pointer cleared
-a+2      lookups see an empty cache, the fill from stage 2 in a+1 is written
+a+2      lookups see an empty cache, a fill is written into entry 0
 =======  ===================================================================
 
 Merge with five sources
