@@ -99,3 +99,11 @@ scan-check-final:
 	@$(MAKE) --no-print-directory scan-check-gbe_top SIM_BUILD=$(FINAL_SIM_BUILD) SCAN_NETLIST_gbe_top=$(FINAL_SCAN_NETLIST)
 xcheck-final: build/final/design.json
 	@$(MAKE) --no-print-directory xcheck SIM_BUILD=$(FINAL_SIM_BUILD) SIM_DESIGN=build/final/design.json SIM_TB=build/final/src/tb
+
+# Draw the routed final top's M7 wires with the open GUI
+doc/images/gbe_top_final_route.png: FORCE
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL_WORK)/final/gbe_top.def) IMAGE=$(abspath $@) RESOLUTION=0.4 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEFS="$(abspath build/trie_bank/blocks/trie_bank.lef build/aggregator/blocks/aggregator.lef)" \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/gbe_top/draw_route.tcl
+doc/images/gbe_top_final_small.png: doc/images/gbe_top_final_route.png
+	convert $< -resize 640x $@
