@@ -839,8 +839,8 @@ diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
  
 diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 --- a/tb/gbe_tb_cache_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/gbe_tb_cache_tests.svh	2026-12-25 13:07:31.135588446 +0000
-@@ -0,0 +1,529 @@
++++ b/tb/gbe_tb_cache_tests.svh	2026-12-25 13:44:28.238824367 +0000
+@@ -0,0 +1,537 @@
 +// Key cache tests
 +
 +  longint hits_cleared;
@@ -1346,6 +1346,14 @@ diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 +    wait_rows_sent(20000);
 +    pace();
 +    csr_expect(CACHE_HITS_ADDRESS, 32'd200);
++
++    // Count past 4,096 so that every low bit of CACHE_HITS has carried
++    for (int i = 0; i < 4000; i++) begin
++      send_row(random_row(hot[i % 4], 8, 0));
++    end
++    wait_rows_sent(20000);
++    pace();
++    csr_expect(CACHE_HITS_ADDRESS, 32'd4200);
 +
 +    // Clear while hits are counted
 +    $display("CACHE_HITS cleared while it counts");
