@@ -70,7 +70,7 @@ views-final:
 
 # Hand-off constraints of the final top
 $(foreach mode,$(HANDOFF_MODES),$(eval handoff-sdc-final-$(mode): ; \
-  $$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/write_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$(mode) \
+  @echo "hand-off constraints of the final top, mode $(mode)"; $$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/write_sdc.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$(mode) \
     HANDOFF_MODE_SDC=gbe_top.$(mode).sdc HANDOFF_SDC=$(abspath $(FINAL_WORK)/handoff/gbe_top.$(mode).sdc)) > $(FINAL_WORK)/handoff_sdc_$(mode).log 2>&1 \
     || { tail -20 $(FINAL_WORK)/handoff_sdc_$(mode).log; exit 1; }; \
   $$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/read_sdc_back.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$(mode)_read \
