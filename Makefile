@@ -51,9 +51,10 @@ flat-timing:
 doc/images/gbe_top_small.png: doc/images/gbe_top_route.png
 	convert $< -resize 640x $@
 
-# Every level to GDS, the sign-off command on each, partitions first, then
-# the project's own checks. Each step runs even when an earlier one failed,
-# and the target fails if any did.
+# Every level of both revisions to GDS, the sign-off command on each,
+# partitions first and the final top last, then the project's own checks.
+# Each step runs even when an earlier one failed, and the target fails if
+# any did.
 SIGNOFF_LEVELS := trie_bank aggregator gbe_top
 # make signoff RELEASE=1 applies the release bars, under which nothing may be open
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
@@ -63,13 +64,13 @@ layouts:
 	$(MAKE) --no-print-directory views-trie_bank views-aggregator
 	$(MAKE) --no-print-directory gds-gbe_top
 	$(MAKE) --no-print-directory views-gbe_top
-signoff: layouts
+signoff: layouts final-layouts
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) gbe_top_final; do \
 	  echo "sign-off of $$level"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-final || status=1; \
 	exit $$status
 own-checks: scan-check xcheck formal targets flat-timing
 
