@@ -155,8 +155,8 @@ key cache. The runs named here are runs of the final revision's testbench.
    * - K3
      - A west-end register up to 45 um from the channel makes a net of about 275 um, whose slew passes the 0.32 ns limit.
      - medium
-     - The channel-end registers are fenced to boxes at the mouths (at most about 240 um a net), and the hit word goes on M6.
-     - Global route of the final top, slew of the channel nets (not run yet).
+     - Planned as boxes at the channel's mouths. As built, one fence holds every cache register in a 43.2 um box across the west strip, centred on the channel, and the mouth boxes were left out because no channel net passed the limit.
+     - Layout of the final top (``final-route-1``: no slew violation after the ECO) and the electrical check of its sign-off (``final-signoff-1``).
    * - K4
      - A CACHE_CTRL write while a row is on its way can land before or after its lookup or fill, so an exact CACHE_HITS check fails falsely.
      - medium

@@ -893,16 +893,16 @@ to the aggregator's ``in_`` pins and stage 2. The spine rows from y 117 to
 and 389 um2 of cells today (stage 2 among them), so with the revision they
 are about 39% full.
 
-The registers at the two ends of the channel are fenced to boxes at its
-mouths, so that no channel net runs far inside a strip. The hit output, the
-grant sample, the announcement delay and the buffers where the fill tap
-fans out to the entries go in x 30 to 45.36 and y 146 to 180 in the west
-strip (522 um2 of sites, 194 um2 of cells today, about 46% with these 116
-flops and 80 buffers). The hit arrival register and the grant
-register go in x 232.5 to 244.51 and y 146 to 180 in the spine (408 um2,
-155 um2 today, about 48% with them). A channel net is then at most about
-240 um long: 27 um in the west box, 188 um of channel and 23 um in the
-spine box.
+As laid out (``final-route-1``), one fence holds every register and clock
+gate of ``u_key_cache`` (2,187 cells): a box across the whole west strip,
+from the core's west edge to 2.16 um short of the bank column, 43.2 um tall
+and centred on the middle channel. The cache's logic cells carry no unit
+name after synthesis, so the placer puts them freely, and they gather round
+the fenced registers. The hit arrival register and the fifth source are not
+fenced, and the placer puts them by the aggregator's ``in_`` pins. The
+boxes at the two mouths of the channel that the review's finding K3 asked
+for were not built, because the first layout met the slew limit on every
+channel net without them.
 
 The channel carries 190 wires: the hit word (108), the fill tap (80), the
 grant and ``hit_avail``. Each runs about 190 um from a register at one end
