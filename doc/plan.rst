@@ -418,9 +418,211 @@ depth was then chosen for the planned 107,000 placed cells:
 Depth 16 gives 105,443 placed cells, nearest to the plan. The top's placed
 count is over its plan because of repeaters on the pass stream and the long
 top-level nets (see the run records). The outlines are set at RTL freeze
-from the scan-inserted netlists at 52% in the banks and 50% in the
-aggregator: the layout flow's own document gives the derivation and the
-current figures.
+from the scan-inserted netlists (section Floorplan).
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Rows enter on the
+west edge, the four banks stand in a column west of the spine, the merge
+runs down the spine, and the aggregator lies east of it, with the output
+stage between the aggregator and the east edge. The filter engine's stream
+crosses the die from south to north over the banks. The layout flow finds
+every object by query and computes each outline, placement, pin region and
+grid from the netlists and the settings of each level, so you change a
+figure below in those settings and not in a database.
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+A partition's outline is fixed at RTL freeze from its scan-inserted
+netlist. Every flop that scan will swap counts at the area of its ``SDFH``
+twin, and the SRAMs count in full. The core height is chosen, and the core
+width is the area over the utilization target and that height. Heights lie
+on a 2.16 um grid (8 rows, 45 M4 tracks) and widths on a 0.432 um grid (8
+sites), and the die is 2.16 um larger than the core on every side.
+
+============  ==========  ==========  ======  =================  =================  ============
+Level         Cells, um2  SRAMs, um2  Target  Core (um)          Die (um)           At floorplan
+============  ==========  ==========  ======  =================  =================  ============
+trie_bank     2,560       2,809       52%     184.032 x 56.160   188.352 x 60.480   51.9%
+aggregator    4,650       11,236      50%     117.936 x 270.000  122.256 x 274.320  49.9%
+============  ==========  ==========  ======  =================  =================  ============
+
+The last column is read at the floorplan of ``place-1``. For the bank,
+(2,560 + 2,809) / 0.52 / 56.16 gives 183.85 um, which the grid rounds up to
+184.032 um.
+
+The bank core is 56.16 um tall, which holds the 42 um SRAMs, flush with the
+north edge, and a 14.16 um strip of logic under them. The four level SRAMs
+stand in level order from west to east, each with its level's compare and
+hash east of it. A 10.8 um region at the west end holds the input FIFO,
+and a 64.8 um region at the east end holds the output FIFO and the return
+registers and no SRAM, so that the pass band can lie over it. The
+aggregator core is 270.0 um tall, so that its die is exactly as tall as the
+bank column and its ``in_`` pins, in the middle 80 um of its west face,
+face the spine at the height of the middle channel. Its SRAMs stand in facing pairs along the north and
+south edges, with the read select, the combining buffer and the eviction
+queue in the band between them.
+
+Top outline
+~~~~~~~~~~~
+
+The top is as wide as its strips, the bank column, the spine and the
+aggregator together:
+
+==================  ==========
+Part                Width (um)
+==================  ==========
+west strip          43.2
+bank die            188.352
+spine               10.8
+aggregator die      122.256
+east strip          21.6
+core                386.208
+die                 390.528
+==================  ==========
+
+Its die height is the die width over 1.2, 325.44 um, with the core height
+rounded to the 2.16 um grid. This gives a core of 386.208 x 321.84 um and a
+die of 390.528 x 326.16 um, a ratio of 1.197:1. The bank column takes
+4 x 60.48 + 3 x 10.8 = 274.32 um and is centred, which leaves 23.76 um
+each for the north and south strips. The flow stops when the two strips
+together get less than 21.6 um (``MIN_STRIP_UM`` each).
+
+The bank height is the one free choice of the whole floorplan. Every other
+size follows from it through the utilizations, the strip widths and the
+ratio. A taller bank is narrower, so the top gets narrower and lower, while
+the column grows four times over. A bank core one grid step taller
+(58.32 um) would leave the north and south strips 15.12 um each, against
+the 23.76 um that the pass stages and the register port have now.
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+Every channel between partitions is 10.8 um wide, the widest multiple of
+the 2.16 um grid within the 12 um that the requirements allow. Three
+channels separate the banks, and the spine separates the column from the
+aggregator. Every partition port crosses a channel from one flop to another
+(section Sizes and margins).
+
+=================  ==========  ==================================================
+Region             Width (um)  Holds
+=================  ==========  ==================================================
+west strip         43.2        row ingress, query control, and in the final
+                               revision the key cache
+spine              10.8        merge
+east strip         21.6        output stage
+north strip        23.76       register port, north pass stage
+south strip        23.76       south pass stage
+middle channel     10.8        pass repeaters under the band, otherwise free
+=================  ==========  ==================================================
+
+The west strip is wider than the others because it keeps room for the final
+revision's key cache of about 4,000 cells between the row pins and the west
+end of the middle channel. The rows of the middle channel, between
+``u_bank1`` and ``u_bank2``, are cut out except under the pass band, so that
+no cell can be placed there and the channel stays free for the final
+revision's buses from the west strip to the spine.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The banks stand in a column at the east edge of the west strip, ``u_bank0``
+at the top and ``u_bank3`` at the bottom, unturned and centred between the
+north and south strips. Their ``in_`` and ``ctl_`` pins face west towards
+the ingress, and their ``ret_`` pins face east into the spine, where the
+merge takes their words. The aggregator stands east of the spine, unturned
+and level with the middle of the column, so that its ``in_`` pins face the
+merge's last stage and its ``out_`` pins face the output stage in the east
+strip. The scan ports of every partition are on its south face.
+
+Pins
+~~~~
+
+=====  =================================================  =======================================
+Edge   Ports                                              Place
+=====  =================================================  =======================================
+west   ``clk``, ``rst_n``, ``row_*``                      middle 120 um
+east   ``out_*``                                          middle 120 um
+north  ``csr_*``                                          from 60 um to 5 um west of the band
+north  ``pass_out_*``, ``pass_credit_in``                 straight over their partners
+south  ``pass_in_*``, ``pass_credit_out``                 under the band
+south  ``scan_en``, ``test_mode``, ``scan_in``,           from 60 um to 5 um west of the band
+       ``scan_out``
+=====  =================================================  =======================================
+
+Every ``pass_out`` pin stands straight over its ``pass_in`` pin, and
+``pass_credit_in`` over ``pass_credit_out``, so that every pass wire runs
+up the band without a jog.
+
+Pass band
+~~~~~~~~~
+
+The filter engine's stream needs 530 wires across the bank column (529
+northward for valid and data, and the credit southward). Over a partition
+they can use M7 alone. They run in a band 60 um wide over the east regions
+of the banks, which ends 4.32 um short of the spine and keeps clear of every
+SRAM. Between the M7 supply columns the band offers about 750 free M7
+tracks (``top-route-1``).
+
+Each pass stage is fenced into its strip under the band. Without the fences
+both stages drift into the channels, because every point on the line from
+the south pins to the north pins gives the same wire length. Each wire is
+driven by an ``INVx8_ASAP7_75t_R`` in its sending stage and repeated once
+by a ``BUFx4_ASAP7_75t_R`` in the middle channel under its own track. The
+530 repeaters fill seven adjacent rows of the channel between two M6 supply
+straps, so that the two halves of a wire meet on one M7 track. Unrepeated,
+a wire of about 300 um reached the north stage with 0.54 ns of slew at SS
+against the 0.32 ns limit (``top-signoff-1``), and with the repeaters the
+worst slew of the top is 0.308 ns (``top-signoff-2``).
+
+Power grid
+~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. M8 and M9
+carry only the power grid. Pitches are between straps of one net, and
+each layer alternates VDD and VSS.
+
+=====  ==========  ==========  ==========  =============================================
+Layer  Levels      Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  =============================================
+M1     all         0.018       row         cell rails
+M2     all         0.018       row         cell rails
+M5     all         0.12        4.32        columns, dropping onto the SRAMs' M4 rails
+M6     all         0.288       4.32        straps, the partitions' supply pins
+M7     top         0.544       10.8        columns down to every M6 strap, also in the
+                                           band, and one pair on the bank column's
+                                           centre line
+M8     top         2.0         10.8        straps
+M9     top         2.0         21.6        straps, the top's supply pins
+=====  ==========  ==========  ==========  =============================================
+
+M8 has twice the density of M9 so that no M7 column runs more than 5.4 um
+to an M8 strap of its net. The extra M7 pair stands where the IR analysis
+feeds each bank's current, at the bank's centre, which lies 4.6 to 6.2 um
+along the narrow M6 pins from the nearest regular column. Each partition's
+IR run is fed at the crossings of the top's M7 columns with its M6 pins, so
+both levels count the same via stacks, inside the band as well. The top's
+own run is fed at 16 um bumps on a 43.2 um grid for each rail, on every
+other M9 strap of its net.
+
+The 3% of static drop allowed on each rail is shared out between the
+levels, because a cell in a partition sees the drop of both:
+
+============  ======  ======================  =================
+Level         Share   Worst rail              Run
+============  ======  ======================  =================
+gbe_top       2.0%    0.83% VDD, 1.20% VSS    ``top-signoff-2``
+trie_bank     1.0%    0.30%                   ``signoff-3``
+aggregator    1.0%    0.17%                   ``signoff-3``
+============  ======  ======================  =================
+
+The top takes the larger share because it carries the current of all five
+partitions from the bumps, while each partition is fed from stacks on
+every M7 column over it. The worst sum, 1.50% (the top's VSS and a bank's
+worst rail), is half the 3%. These figures are estimates, because the SRAMs have only a typical
+view and count at the stated 3 mW and 5 mW.
 
 Final revision: key cache
 -------------------------
