@@ -4,19 +4,23 @@ Integration notes
 Songkhla-GBE is delivered as one hardened block, ``gbe_top``, which holds
 four ``trie_bank`` partitions and one ``aggregator`` partition as hardened
 macros. You place it in the query offload processor as one of eight engines.
-This note tells you what the block needs from the chip and what it gives.
+It comes in two revisions, the base revision and the final revision
+with a key cache, which share their ports, pins and outline (section Final
+revision). This note tells you what the block needs from the chip and what
+it gives.
 The ports, registers and resets are specified in the interface document,
 and the floorplan and timing plan in the implementation plan.
 
 Views
 -----
 
-``make handoff`` builds every view of every level of both revisions from a
-clean checkout into ``build/handoff/<revision>/<level>/``, where the
-revision is ``base`` or ``final``. The final revision keeps the base
-partitions, so its ``trie_bank`` and ``aggregator`` views are the base's. The parasitics are the ones that sign-off
-extracted, so run ``make signoff`` first. The target fails and names each
-view that it could not find.
+``make handoff`` lays out both revisions and collects the views of every
+level into ``build/handoff/<revision>/<level>/``, where the revision is
+``base`` or ``final``. The folders ``final/trie_bank`` and
+``final/aggregator`` hold copies of the base revision's files, because the
+final revision's partitions are the base's own databases. The parasitics
+are the ones that sign-off extracted, so run ``make signoff`` first. The
+target fails and names each view that it could not find.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,7 @@ view that it could not find.
        the routed and extracted level, with the clock insertion delay inside
        and no driving cell on the pins
    * - ``<level>.v``
-     - final netlist with scan
+     - routed netlist with scan
    * - ``<level>_<corner>.spef``
      - parasitics at SS, TT and FF, as extracted by sign-off
    * - ``<level>.<mode>.sdc``
@@ -103,14 +107,41 @@ written by the layout flow into each level's reports.
 Final revision
 --------------
 
-Both revisions are delivered. The final revision adds an eight-entry key
-cache inside the top and keeps the base revision's outline, pins, budgets,
-modes, scan chains and partition databases, and it sends the same words for
-the same rows. At the register port it adds CACHE_CTRL (0x001C) and
-CACHE_HITS (0x0020) and reads revision 1 in CONFIG bits 15:8, by which your
-driver can tell the revisions apart. The base revision reads both new
-addresses as zero. The rules that say when the cache is flushed (at every
-query start, on CACHE_CTRL bit 1 and at reset) await the approval of the
-host driver team. No result depends on them, so a change of them stays
-inside the top and moves no pin. The interface document gives the details
-in its section Final revision: key cache.
+Both revisions are delivered, and you place either one in the same way.
+The final revision adds an eight-entry key cache inside the top, ahead of
+the banks. Its ports are the base revision's in name, width, edge, pin
+location and budget, and so are its outline, modes, clocks, resets and scan
+ports. For the same rows it sends the same words, and only their order and
+timing can differ, which neither revision fixes.
+
+Its ``trie_bank`` and ``aggregator`` are the base revision's own databases,
+not rebuilt, so their views and their sign-off hold for both revisions.
+Only ``gbe_top`` has views of its own in ``build/handoff/final/gbe_top``.
+The cache's registers join the top's chains 0 to 10, which then hold 594
+flops each (``final-route-1``), so use the final revision's own chain order.
+
+At the register port the revisions differ in three addresses:
+
+=======  ==========  ==============  ==========================================
+Address  Register    Base revision   Final revision
+=======  ==========  ==============  ==========================================
+0x0018   CONFIG      reads 0x0010    reads 0x0110 (revision 1 in bits 15:8)
+0x001C   CACHE_CTRL  unmapped        enable in bit 0, flush on bit 1, reset 0x1
+0x0020   CACHE_HITS  unmapped        rows served by the cache, write to clear
+=======  ==========  ==============  ==========================================
+
+An unmapped address reads zero and ignores writes, so your driver can tell
+the revisions apart by CONFIG bits 15:8 and run on both. The cache comes
+out of reset enabled. A write of 0x3 to CACHE_CTRL flushes it and keeps it
+on, and a write of 0x0 turns it off, after which every row goes to its bank
+as in the base revision. The interface document gives the bits and the
+outcome of accesses that meet a cache event in its section Final revision:
+key cache.
+
+.. note::
+
+   The flush rules await the approval of the host driver team. As proposed,
+   the cache is flushed at every query start, on a write of CACHE_CTRL with
+   bit 1 set and at ``rst_n``. No result depends on them while the flush at
+   the query start stays, and a change of them stays inside the top and
+   moves no pin or partition.
