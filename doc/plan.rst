@@ -1073,8 +1073,8 @@ flops, so the hit words join stage 2 and the fill tap drives the entries
 directly. The new flops have no crossing,
 so ``SCAN_END_AVOID`` stays as it is.
 
-Floorplan
-~~~~~~~~~
+Cache floorplan
+~~~~~~~~~~~~~~~
 
 The final top uses the base floorplan unchanged: outline, pins, partition
 placement, power grid, pass band and its repeater rows. The numbers below
