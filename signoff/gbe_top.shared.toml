@@ -69,10 +69,5 @@ reason = "bits above the result's max field are zero in every output word and ar
 
 [[allow]]
 what = "unread_input"
-names = ["csr_wdata[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
-reason = "CTRL holds only its enable in bit 0 and the counters clear on a write of any value, so no register reads the other write data bits (interface document, register port)"
-
-[[allow]]
-what = "unread_input"
 names = ["row_data[165]", "row_data[166]", "row_data[167]", "row_data[168]", "row_data[169]", "row_data[170]", "row_data[171]", "row_data[172]", "row_data[173]", "row_data[174]", "row_data[175]", "row_data[176]", "row_data[177]", "row_data[178]", "row_data[179]", "row_data[180]", "row_data[181]", "row_data[182]", "row_data[183]", "row_data[184]", "row_data[185]", "row_data[186]", "row_data[187]", "row_data[188]", "row_data[189]", "row_data[190]", "row_data[191]"]
 reason = "row bits 191:165 are reserved and ignored (interface document, rows)"

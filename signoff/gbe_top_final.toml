@@ -13,6 +13,11 @@ start = "build/gbe_top/final/gbe_top.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final revision keeps the base revision's outline, pins and pin order at every level"
 
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "CTRL holds only its enable in bit 0, CACHE_CTRL its enable and flush in bits 0 and 1, and the counters clear on a write of any value, so no register reads the other write data bits (interface document, register port and final revision)"
+
 [power]
 # Bump feed points, written by flow/gbe_top/bumps.tcl from the top's M9 straps
 sources.VDD = [
