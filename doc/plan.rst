@@ -1059,6 +1059,8 @@ base, which places 117,855 cells against its 107,000 (``census-1``), and
 the revision itself adds about 5,600 placed cells against the 4,000 that
 the requirement gives it. Neither the final top nor the total is within its
 budget, and the recovery listed with the census is what can reduce both.
+As laid out (``final-route-1``), the final top places 31,359 cells, about
+8,000 more than the base top's 23,320, and all levels place 125,858.
 
 Every new flop is on ``clk``, so it joins chains 0 to 10, and chain 11 on
 ``csr_clk`` is unchanged. The chain report of the base top's layout
