@@ -198,3 +198,39 @@ this folder.
      - 0
      - 0
      - DEF equal to the signed-off layouts
+   * - release-1
+     - trie_bank
+     - whole sign-off with the release bars, PASS
+     - +343.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - die 188.352 x 60.480 um
+   * - release-1
+     - aggregator
+     - whole sign-off with the release bars, PASS
+     - +147.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - die 122.256 x 274.320 um
+   * - release-1
+     - gbe_top
+     - ECO timed as sign-off (``eco-timing-1``), whole sign-off with the release bars, PASS
+     - +79.8
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 23,320 cells
+   * - final-route-1
+     - gbe_top, final revision
+     - detailed route, hold and slew ECO, GDS
+     - +54.5 (ECO table)
+     - 0
+     - +15.1 (ECO table)
+     - 131 at global route, 0 after detailed route
+     - 0 (router)
+     - 31,359 cells
