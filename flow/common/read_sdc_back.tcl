@@ -11,8 +11,5 @@ set clocks [llength [all_clocks]]
 if { $clocks == 0 } {
   error "read back: $::env(HANDOFF_SDC) defines no clock"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-puts [format "Read back %s: %d clocks, %d input and %d output ports, setup WNS %.1f ps, hold WNS %.1f ps (placement estimate)" \
-  [file tail $::env(HANDOFF_SDC)] $clocks [llength [all_inputs]] [llength [all_outputs]] \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "Read back %s: %d clocks, %d input and %d output ports" \
+  [file tail $::env(HANDOFF_SDC)] $clocks [llength [all_inputs]] [llength [all_outputs]]]
