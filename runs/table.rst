@@ -234,3 +234,12 @@ this folder.
      - 131 at global route, 0 after detailed route
      - 0 (router)
      - 31,359 cells
+   * - final-signoff-1
+     - gbe_top, final revision
+     - whole sign-off, PASS, outline and pins frozen to the base
+     - +54.8
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 31,359 cells, die 390.528 x 326.160 um
