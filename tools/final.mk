@@ -41,6 +41,8 @@ grt-final: cts-final
 	$(final_inputs) && $(call orfs_final,grt) && $(call final_report,5_1_grt)
 route-final: cts-final
 	$(final_inputs) && $(call orfs_final,route) && $(call final_report,5_route)
+# The ECO steps repeat those of eco-gbe_top in layout.mk, whose text the
+# layout restart hashes; change both alike.
 final_extract = $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=5_4_eco_def_$(1) DEF_STAGE=$(1)) && \
   $(call orfs_final,run OPENROAD_EXE=openroad RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(1) ECO_STAGE=$(1))
 eco-final: route-final
