@@ -2,6 +2,10 @@
 
 LEVELS := trie_bank aggregator gbe_top
 
+# The steps share build folders and pinned CPUs, and each layout or sign-off
+# tool takes threads of its own, so make runs one step at a time, also under -j
+.NOTPARALLEL:
+
 .PHONY: all floorplan place check images ci
 all: place
 
