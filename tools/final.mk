@@ -16,8 +16,9 @@ $(FINAL_NETLIST): build/final/design.json constraints/gbe_top.func.sdc constrain
 	  > $(FINAL_WORK)/synth/synth.log 2>&1 || { tail -30 $(FINAL_WORK)/synth/synth.log; exit 1; }
 	@grep -h -e 'FLOW-040' -e 'SLVT share' -e '^worst slack' $(FINAL_WORK)/synth/synth.log
 
-# One ORFS target of the final top, pinned beside the base top's CPUs
-orfs_final = taskset -c $(FINAL_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One ORFS target of the final top, pinned beside the base top's CPUs, one
+# stage at a time (-j1)
+orfs_final = taskset -c $(FINAL_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/gbe_top_final/config.mk WORK_HOME=$(abspath $(FINAL_WORK)) \
   FLOW_DIR=$(FLOW_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) $(TOP_HOOKS) \
   SYNTH_NETLIST_FILES=$(abspath $(FINAL_NETLIST)) SDC_FILE=$(abspath constraints/gbe_top.func.sdc) \

@@ -11,8 +11,9 @@ results_of = $(abspath build/$(1))/results/asap7/$(1)/base
 netlist_of = build/$(1)/synth/$(1).v
 sdc_of = constraints/$(1).func.sdc
 
-# Run one ORFS target for a level, with the netlist and SDC as its first results
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run one ORFS target for a level, with the netlist and SDC as its first results,
+# one stage at a time (-j1), since the stages of a level share its database
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(abspath build/$(1)) \
   FLOW_DIR=$(FLOW_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(call netlist_of,$(1))) SDC_FILE=$(abspath $(call sdc_of,$(1))) \
