@@ -243,3 +243,12 @@ this folder.
      - 0
      - 0
      - 31,359 cells, die 390.528 x 326.160 um
+   * - release-1.0
+     - all four levels, both revisions
+     - make signoff RELEASE=1 in a clean checkout with an empty build folder, SIGNOFF PASS at every level
+     - +343.5, +147.7, +79.8, +54.8
+     - 0
+     - +9.5, +8.0, +15.4, +15.1
+     - 0
+     - 0
+     - DEF of every level equal to the signed-off layouts
