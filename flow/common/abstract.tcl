@@ -43,10 +43,32 @@ if { $stage eq "6_final" } {
   estimate_parasitics -placement
 }
 
+# Replace a view only when its content changed, so that an unchanged view
+# keeps its date and the final top, which reads the views where they are,
+# does not restart for it
+proc place_view { written view } {
+  if { [file exists $view] } {
+    set streams {}
+    foreach path [list $written $view] {
+      set stream [open $path rb]
+      lappend streams [read $stream]
+      close $stream
+    }
+    if { [lindex $streams 0] eq [lindex $streams 1] } {
+      file delete $written
+      puts "Abstract: $view unchanged"
+      return
+    }
+  }
+  file rename -force $written $view
+}
+
 # Leave the clock source latency to the top
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/.${level}_$corner.lib.new
+place_view $views/.${level}_$corner.lib.new $views/${level}_$corner.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/.$level.lef.new
+  place_view $views/.$level.lef.new $views/$level.lef
 }
 puts "Abstract: $views/${level}_$corner.lib from $stage"
