@@ -73,12 +73,14 @@ final_of = build/$(1)/final
 $(foreach level,$(PARTITIONS),$(eval cts-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),cts) && $$(call stage_report,$(level),4_cts)))
 $(foreach level,$(PARTITIONS),$(eval grt-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),grt) && $$(call stage_report,$(level),5_1_grt)))
 $(foreach level,$(PARTITIONS),$(eval route-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),route) && $$(call stage_report,$(level),5_route)))
+# A partition's GDS is copied on only when it changed in more than the date
+# stamps that each merge writes, so that the top does not restart for them
 $(foreach level,$(PARTITIONS),$(eval gds-$(level): route-$(level) ; $$(call orfs_route,$(level),finish) && mkdir -p $(call final_of,$(level)) \
   && cp $(call results_of,$(level))/6_final.def $(call final_of,$(level))/$(level).def \
-  && cp $(call results_of,$(level))/6_final.gds $(call final_of,$(level))/$(level).gds && echo "gds-$(level): $(call final_of,$(level))/$(level).gds"))
+  && python3 scripts/gds_copy.py $(call results_of,$(level))/6_final.gds $(call final_of,$(level))/$(level).gds && echo "gds-$(level): $(call final_of,$(level))/$(level).gds"))
 typical_libs = '$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
 $(foreach level,$(PARTITIONS),$(eval typical-view-$(level): ; $$(call orfs_route,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$(typical_libs))))
-$(foreach level,$(PARTITIONS),$(eval views-$(level): gds-$(level) abstract-$(level) ; $$(MAKE) --no-print-directory typical-view-$(level) && cp $(call final_of,$(level))/$(level).gds build/$(level)/blocks/$(level).gds && echo "views-$(level): build/$(level)/blocks"))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): gds-$(level) abstract-$(level) ; $$(MAKE) --no-print-directory typical-view-$(level) && python3 scripts/gds_copy.py $(call final_of,$(level))/$(level).gds build/$(level)/blocks/$(level).gds && echo "views-$(level): build/$(level)/blocks"))
 
 # Feed points of the partitions' IR runs, read from the top's grid
 feed_dir := build/gbe_top/feed_points
