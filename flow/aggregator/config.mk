@@ -24,3 +24,10 @@ export SCAN_CHAINS = clk 0 19
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/port_ties.tcl
+
+# Pins where release 1.0 placed them
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NICKNAME)/frozen_pins.tcl
+
+# Aim setup repair at release 1.0's slack at SS, which later layouts keep
+# within 10 ps. At its 10 ps default the repair stopped at about 90 ps here.
+export SETUP_SLACK_MARGIN = 150

@@ -11,6 +11,12 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Order each chain by clock gate and leaf
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+
+# Keep the database before repair, for the report of hold causes
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+
 # Repair setup and hold on the built tree
 repair_timing_helper
 detailed_placement

@@ -42,9 +42,9 @@ if [ "$level" = gbe_top_final ]; then
 fi
 
 # Hash the hooks and settings of each stage group
-route_files="route.mk partition_rc.tcl cts_post.tcl"
+route_files="route.mk partition_rc.tcl cts_post.tcl scan_reorder.tcl"
 floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk $level_files | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl \
-  -e report_stage.tcl -e feed_points.tcl -e port_ties.tcl -e write_sdc.tcl -e read_sdc_back.tcl $(printf -- ' -e %s' $route_files))
+  -e report_stage.tcl -e hold_causes.tcl -e feed_points.tcl -e port_ties.tcl -e write_sdc.tcl -e read_sdc_back.tcl $(printf -- ' -e %s' $route_files))
 cat $floorplan_files | md5sum > "$results/.floorplan.new"
 place_files="$flow/common/scan_stitch.tcl $flow/common/connect_supplies.tcl"
 if grep -q 'common/port_ties.tcl' "$flow/$base/config.mk"; then
@@ -67,7 +67,7 @@ for file in "$flow/$base/route.mk" "$flow/$base/cts_post.tcl"; do
     cts_files="$cts_files $file"
   fi
 done
-cat $cts_files "$flow"/../tools/hooks/*.tcl "$flow/../tools/layout.mk" $level_make | md5sum > "$results/.cts.new"
+cat $cts_files "$flow/common/scan_reorder.tcl" "$flow"/../tools/hooks/*.tcl "$flow/../tools/layout.mk" $level_make | md5sum > "$results/.cts.new"
 groups="$groups cts:4_1_cts.odb"
 for group in $groups; do
   name=${group%%:*}

@@ -11,7 +11,11 @@ estimate_parasitics -placement
 puts [format "Shift hold: hold WNS %.1f ps before repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Repair hold only, since shift setup has the whole tester period
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+set repair_args {}
+if { [info exists ::env(SHIFT_REPAIR_ARGS)] } {
+  set repair_args $::env(SHIFT_REPAIR_ARGS)
+}
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$repair_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

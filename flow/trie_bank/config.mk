@@ -24,3 +24,6 @@ export SCAN_CHAINS = clk 0 7
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Pins where release 1.0 placed them
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NICKNAME)/frozen_pins.tcl
