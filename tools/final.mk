@@ -22,7 +22,7 @@ orfs_final = taskset -c $(FINAL_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW
   DESIGN_CONFIG=$(FLOW_DIR)/gbe_top_final/config.mk WORK_HOME=$(abspath $(FINAL_WORK)) \
   FLOW_DIR=$(FLOW_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) $(TOP_HOOKS) \
   SYNTH_NETLIST_FILES=$(abspath $(FINAL_NETLIST)) SDC_FILE=$(abspath constraints/gbe_top.func.sdc) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  DONT_USE_CELLS="$(call dont_use_for,$(1))" \
   -o $(final_results)/1_2_yosys.v -o $(final_results)/1_2_yosys.sdc $(1)
 final_inputs = flow/common/stage_inputs.sh $(final_results) $(FINAL_NETLIST) constraints/gbe_top.func.sdc gbe_top_final
 final_report = $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1))
@@ -34,9 +34,9 @@ floorplan-final: final-views-check $(FINAL_NETLIST)
 place-final: final-views-check $(FINAL_NETLIST)
 	$(final_inputs) && $(call orfs_final,place) && $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/report_place.tcl RUN_LOG_NAME_STEM=3_report_place)
 cts-final: final-views-check $(FINAL_NETLIST)
-	$(final_inputs) && $(call orfs_final,cts)
+	$(final_inputs) && $(call orfs_final,place) && $(call orfs_final,cts)
 	[ $(final_results)/4_2_shift_hold.done -nt $(final_results)/4_1_cts.odb ] || { $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/shift_hold.tcl \
-	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=gbe_top.shift.sdc SHIFT_HOLD_MARGIN=15) && touch $(final_results)/4_2_shift_hold.done; }
+	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=gbe_top.shift.sdc SHIFT_HOLD_MARGIN=15 SHIFT_REPAIR_ARGS=-hold_missed_only) && touch $(final_results)/4_2_shift_hold.done; }
 	$(call final_report,4_cts)
 grt-final: cts-final
 	$(final_inputs) && $(call orfs_final,grt) && $(call final_report,5_1_grt)

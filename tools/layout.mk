@@ -6,6 +6,10 @@ FLOW_DIR := $(abspath flow)
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_THREADS := 8
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# From the clock tree on, the hold buffers HB1xp67 to HB4xp67 are in use too:
+# one of them does the work of a chain of BUFx2 cells on a hold path
+REPAIR_DONT_USE := *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG* DFFHQx4*
+dont_use_for = $(if $(filter floorplan place 3_3_place_gp,$(1)),$(LAYOUT_DONT_USE),$(REPAIR_DONT_USE))
 
 results_of = $(abspath build/$(1))/results/asap7/$(1)/base
 netlist_of = build/$(1)/synth/$(1).v
@@ -17,7 +21,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(abspath build/$(1)) \
   FLOW_DIR=$(FLOW_DIR) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(call netlist_of,$(1))) SDC_FILE=$(abspath $(call sdc_of,$(1))) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  DONT_USE_CELLS="$(call dont_use_for,$(2))" \
   -o $(call results_of,$(1))/1_2_yosys.v -o $(call results_of,$(1))/1_2_yosys.sdc $(2)
 
 # Restart a level from the first stage whose inputs changed in content
@@ -64,15 +68,19 @@ ci-place:
 FORCE:
 
 # Partitions from placement to the clock tree, routing, GDS and hand-off views.
+# Each first brings its placement up to date on its own, since ORFS would
+# otherwise place again inside a later target, with the cells of repair.
 # Both can run side by side, 4 threads each, pinned so that runs repeat.
 ROUTE_THREADS := 4
 TREE_LIMITS := -max_skew 25 -max_slew 45
-orfs_route = $(call orfs,$(1),NUM_CORES=$(ROUTE_THREADS) TREE_LIMITS="$(TREE_LIMITS)" $(2))
+# Hold repair pads only the ends that miss its margin, after the tree and after global routing
+PARTITION_HOOKS := PRE_CTS_TCL=$(abspath tools/hooks/hold_missed_only.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hooks/hold_missed_only.tcl)
+orfs_route = $(call orfs,$(1),NUM_CORES=$(ROUTE_THREADS) TREE_LIMITS="$(TREE_LIMITS)" $(PARTITION_HOOKS) $(2))
 stage_report = $(call orfs_route,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2))
 final_of = build/$(1)/final
-$(foreach level,$(PARTITIONS),$(eval cts-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),cts) && $$(call stage_report,$(level),4_cts)))
-$(foreach level,$(PARTITIONS),$(eval grt-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),grt) && $$(call stage_report,$(level),5_1_grt)))
-$(foreach level,$(PARTITIONS),$(eval route-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs_route,$(level),route) && $$(call stage_report,$(level),5_route)))
+$(foreach level,$(PARTITIONS),$(eval cts-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs,$(level),place) && $$(call orfs_route,$(level),cts) && $$(call stage_report,$(level),4_cts)))
+$(foreach level,$(PARTITIONS),$(eval grt-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs,$(level),place) && $$(call orfs_route,$(level),grt) && $$(call stage_report,$(level),5_1_grt)))
+$(foreach level,$(PARTITIONS),$(eval route-$(level): ; $$(call stage_inputs,$(level)) && $$(call orfs,$(level),place) && $$(call orfs_route,$(level),route) && $$(call stage_report,$(level),5_route)))
 # A partition's GDS is copied on only when it changed in more than the date
 # stamps that each merge writes, so that the top does not restart for them
 $(foreach level,$(PARTITIONS),$(eval gds-$(level): route-$(level) ; $$(call orfs_route,$(level),finish) && mkdir -p $(call final_of,$(level)) \
@@ -81,6 +89,15 @@ $(foreach level,$(PARTITIONS),$(eval gds-$(level): route-$(level) ; $$(call orfs
 typical_libs = '$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)'
 $(foreach level,$(PARTITIONS),$(eval typical-view-$(level): ; $$(call orfs_route,$(level),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$(typical_libs))))
 $(foreach level,$(PARTITIONS),$(eval views-$(level): gds-$(level) abstract-$(level) ; $$(MAKE) --no-print-directory typical-view-$(level) && python3 scripts/gds_copy.py $(call final_of,$(level))/$(level).gds build/$(level)/blocks/$(level).gds && echo "views-$(level): build/$(level)/blocks"))
+
+# Hold ends under the repair margin on the tree before repair, by cause
+hold_causes = run RUN_SCRIPT=$(FLOW_DIR)/common/hold_causes.tcl RUN_LOG_NAME_STEM=4_hold_causes
+$(foreach level,$(PARTITIONS),$(eval hold-causes-$(level): ; $$(call orfs_route,$(level),$(hold_causes))))
+hold-causes-gbe_top:
+	$(call orfs_top,$(hold_causes))
+$(foreach level,$(PARTITIONS),$(eval hold-causes-grt-$(level): ; $$(call orfs_route,$(level),$(hold_causes) HOLD_CAUSES_STAGE=grt)))
+hold-causes-grt-gbe_top:
+	$(call orfs_top,$(hold_causes) HOLD_CAUSES_STAGE=grt)
 
 # Feed points of the partitions' IR runs, read from the top's grid
 feed_dir := build/gbe_top/feed_points
@@ -97,9 +114,9 @@ top_report = $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/common/report_stage.tcl 
 .PHONY: cts-gbe_top grt-gbe_top route-gbe_top gds-gbe_top bumps-gbe_top eco-gbe_top
 top_results := $(call results_of,gbe_top)
 cts-gbe_top:
-	$(call stage_inputs,gbe_top) && $(call orfs_top,cts)
+	$(call stage_inputs,gbe_top) && $(call orfs,gbe_top,place) && $(call orfs_top,cts)
 	[ $(top_results)/4_2_shift_hold.done -nt $(top_results)/4_1_cts.odb ] || { $(call orfs_top,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/shift_hold.tcl \
-	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=gbe_top.shift.sdc SHIFT_HOLD_MARGIN=15) && touch $(top_results)/4_2_shift_hold.done; }
+	  RUN_LOG_NAME_STEM=4_2_shift_hold SHIFT_SDC=gbe_top.shift.sdc SHIFT_HOLD_MARGIN=15 SHIFT_REPAIR_ARGS=-hold_missed_only) && touch $(top_results)/4_2_shift_hold.done; }
 	$(call top_report,4_cts)
 grt-gbe_top: cts-gbe_top
 	$(call stage_inputs,gbe_top) && $(call orfs_top,grt) && $(call top_report,5_1_grt)

@@ -1,5 +1,8 @@
 # Long top nets on the upper layers
 
+# Pad only the ends that miss the hold margin
+source [file join [file dirname [info script]] hold_missed_only.tcl]
+
 # Keep every signal net that spans more than 80 um of the die on M4 to M7.
 # Left to choose, the router takes some of them round the partitions on the
 # resistive lower layers, where a scan or pass wire loses 200 ps.
