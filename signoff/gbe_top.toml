@@ -6,6 +6,12 @@ synth = "build/gbe_top/synth/gbe_top.v"
 def = "build/gbe_top/final/gbe_top.def"
 gds = "build/gbe_top/final/gbe_top.gds"
 
+# Release 1.0's layout, as make reference builds it from its commit, fixes the outline and pins
+[frozen]
+start = "build/release-1.0/build/gbe_top/final/gbe_top.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 recovers cells and power and keeps release 1.0's outline, pins and pin order, so that the abstracts that chip integration holds stay valid"
+
 [[allow]]
 what = "unread_input"
 names = ["csr_wdata[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]

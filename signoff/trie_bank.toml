@@ -5,6 +5,12 @@ design = "designs/trie_bank.json"
 synth = "build/trie_bank/synth/trie_bank.v"
 def = "build/trie_bank/final/trie_bank.def"
 gds = "build/trie_bank/final/trie_bank.gds"
+
+# Release 1.0's layout, as make reference builds it from its commit, fixes the outline and pins
+[frozen]
+start = "build/release-1.0/build/trie_bank/final/trie_bank.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 recovers cells and power and keeps release 1.0's outline, pins and pin order, so that the abstracts that chip integration holds stay valid"
 [[macro]]
 name = "fakeram_256x64"
 
