@@ -3,6 +3,8 @@
 
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import sys
@@ -31,6 +33,7 @@ ADDED_NAMES = [
     (r"PHY_EDGE_ROW_.+", "endcap"),
     (r"pass_repeater_\d+", "pass repeater"),
     (r"csr_clk_delay_buffer_\d+", "csr_clk delay chain"),
+    (r"u_pass_(north|south)_clock_delay_buffer_\d+", "pass stage clock delay"),
     (r"clkbuf_.+|clkload\d+", "clock tree"),
     (r"hold\d+", "hold"),
     (r"port_tie_\d+", "tie"),
@@ -40,6 +43,7 @@ ADDED_NAMES = [
 ]
 ADDED_PATTERNS = [(re.compile(pattern + "$"), kind) for pattern, kind in ADDED_NAMES]
 PHYSICAL = ("filler", "tap", "endcap")
+CHAIN_KINDS = ("hold", "port buffer", "repair", "pass repeater")
 
 
 def plain(name):
@@ -174,9 +178,15 @@ def hold_stages(level, log_dir, names):
             inserted = sum(int(count) for count in re.findall(r"Inserted (\d+) hold buffers", log.read()))
         counts.append((stage, inserted))
     ordered = sorted(names, key=lambda name: int(name[4:]))
-    if sum(count for _, count in counts) != len(ordered):
-        raise SystemExit(f"census: {len(ordered)} hold buffers in the DEF, but the logs of {level} report "
-                         + ", ".join(f"{stage} {count}" for stage, count in counts))
+    logged = sum(count for _, count in counts)
+    report = ", ".join(f"{stage} {count}" for stage, count in counts)
+    if logged < len(ordered):
+        raise SystemExit(f"census: {len(ordered)} hold buffers in the DEF, but the logs of {level} report {report}")
+    # Setup repair can take out a hold buffer of an earlier stage, so that the
+    # split by number order may then be off by that many at each stage boundary
+    if logged > len(ordered):
+        print(f"census: note: {len(ordered)} hold buffers in the DEF of {level}, {logged - len(ordered)} fewer "
+              f"than its logs report ({report}); the split by stage may be off by that many", file=sys.stderr)
     stage_of = {}
     start = 0
     for stage, count in counts:
@@ -187,8 +197,9 @@ def hold_stages(level, log_dir, names):
 
 
 class Level:
-    def __init__(self, name, def_path, netlist_path, log_dir, lefs):
+    def __init__(self, name, def_path, netlist_path, log_dir, lefs, revision="base"):
         self.name = name
+        self.revision = revision
         self.def_path = def_path
         print(f"census: reading {def_path}", file=sys.stderr)
         self.design = read_def(def_path)
@@ -269,18 +280,28 @@ class Level:
         return self.kind.get(name) in ("repair", "port buffer", "hold") \
             and self.design["cells"][name]["master"].startswith(("BUF", "HB"))
 
+    # Hold chains are also followed through inverters and pass repeaters, but
+    # stop at logic that timing repair rebuilt (remap), which stands for synthesized logic
+    def chain_buffer(self, name):
+        if self.kind.get(name) not in CHAIN_KINDS or name.startswith("remap"):
+            return False
+        directions = list(self.masters[self.design["cells"][name]["master"]]["pins"].values())
+        return directions.count("INPUT") == 1 and directions.count("OUTPUT") == 1
+
     # Follow a net up through added buffers to the cell, macro or port that drives it
-    def root(self, name, seen=None):
+    def root(self, name, seen=None, through=None):
+        through = through or self.added_buffer
         seen = seen or set()
         net = self.net_of[name].get("A")
         owner, pin = self.drivers.get(net, ("", ""))
-        if self.added_buffer(owner) and owner not in seen:
+        if through(owner) and owner not in seen:
             seen.add(owner)
-            return self.root(owner, seen)
+            return self.root(owner, seen, through)
         return owner, pin
 
     # Follow a net down through added buffers to its final loads
-    def leaves(self, name, seen=None):
+    def leaves(self, name, seen=None, through=None):
+        through = through or self.added_buffer
         seen = seen if seen is not None else set()
         found = []
         for pin, net in self.net_of[name].items():
@@ -288,12 +309,16 @@ class Level:
             if master["pins"].get(pin) != "OUTPUT":
                 continue
             for owner, sink in self.sinks.get(net, []):
-                if self.added_buffer(owner) and owner not in seen:
+                if through(owner) and owner not in seen:
                     seen.add(owner)
-                    found.extend(self.leaves(owner, seen))
+                    found.extend(self.leaves(owner, seen, through))
                 else:
                     found.append((owner, sink))
         return found
+
+    def area(self, name):
+        width, height = self.masters[self.design["cells"][name]["master"]]["size"]
+        return width * height
 
 
 # Top areas from the partition boxes: strips, bank column, channels, spine and pass band
@@ -411,14 +436,288 @@ def top_net_class(level, name):
     return AREA_CLASSES[top_area(level, level.design["cells"][name]["location"])], "place"
 
 
-def endpoint(level, owner, pin):
+# Hold chains
+
+HOLD_COLUMNS = {"4_1_cts": "tree", "4_2_shift_hold": "shift", "5_1_grt": "grt", "5_4_eco_shift": "eco"}
+FLOP = re.compile(r"(SDF|DFF|ASYNC_DFF)")
+
+
+def base_name(name):
+    return re.sub(r"\[\d+\]", "", name)
+
+
+def cell_type(level, owner):
+    return re.sub(r"x\d.*|_ASAP7.*", "", level.design["cells"][owner]["master"])
+
+
+def is_flop(level, owner):
+    return owner in level.design["cells"] and level.kind.get(owner) != "macro" \
+        and FLOP.match(level.design["cells"][owner]["master"]) is not None
+
+
+def chain_end(level, owner):
+    kind = level.kind.get(owner)
+    return owner == "PIN" or kind in ("synthesized", "pass driver", "macro") \
+        or (kind == "repair" and owner.startswith("remap"))
+
+
+# Trace every hold buffer up to the pin that drives its chain and down to the loads it reaches
+def hold_chains(level):
+    chains = {}
+    failures = []
+    for name in level.hold_stage:
+        driver = level.root(name, through=level.chain_buffer)
+        loads = level.leaves(name, through=level.chain_buffer)
+        stray = [f"{owner}/{pin}" for owner, pin in [driver] + loads if not chain_end(level, owner)]
+        if not driver[0]:
+            failures.append((name, "its input net has no driver"))
+        elif not loads:
+            failures.append((name, "it reaches no load"))
+        elif stray:
+            failures.append((name, "its chain ends at " + ", ".join(stray[:3]) + ", which is no logic, macro or port"))
+        else:
+            chains[name] = (driver, loads)
+    return chains, failures
+
+
+# Name a driver by port, partition pin, unit or cell type, and a load by
+# port, partition pin, unit and register, or else as logic
+def end_label(level, owner, pin, load):
     if owner == "PIN":
-        return "port " + re.sub(r"\[\d+\]", "", pin)
-    if level.kind.get(owner) == "macro":
-        return owner + "/" + re.sub(r"\[\d+\]", "", pin)
-    if owner in level.synthesized and owner.startswith("u_"):
-        return ".".join(re.sub(r"\[\d+\]|\$.*", "", owner).split(".")[:2]) + "/" + pin
-    return level.kind.get(owner, "?") + " cell/" + pin
+        return "port " + base_name(pin)
+    if level.kind[owner] == "macro":
+        return f"{owner} {base_name(pin)}"
+    if "." in owner:
+        return " ".join(re.sub(r"\[\d+\]|\$.*", "", owner).split(".")[:2 if load else 1] + [pin])
+    if load:
+        return f"unnamed flop {pin}" if is_flop(level, owner) else "logic"
+    rebuilt = " (rebuilt)" if level.kind[owner] == "repair" else ""
+    return f"logic {cell_type(level, owner)}{rebuilt}"
+
+
+def chain_label(level, driver, loads):
+    labels = sorted({end_label(level, *load, True) for load in loads})
+    if len(labels) > 3:
+        labels = labels[:2] + [f"{len(labels) - 2} more"]
+    return f"{end_label(level, *driver, False)} to {', '.join(labels)}"
+
+
+# Group a chain by what drives it and what it reaches
+def chain_group(level, driver, loads):
+    owner, pin = driver
+    flops = all(is_flop(level, load) for load, _ in loads)
+    pins = sorted({load_pin for _, load_pin in loads})
+    if owner == "PIN" and flops:
+        return f"input port to flop {'/'.join(pins)}"
+    if is_flop(level, owner):
+        scan = "scan " if level.design["cells"][owner]["master"].startswith("SDF") else ""
+        if all(load == "PIN" for load, _ in loads):
+            return "flop to output port"
+        if flops and pins == ["SI"]:
+            return "scan shift path"
+        if not any(load == "PIN" or is_flop(level, load) or level.kind[load] == "macro" for load, _ in loads):
+            return f"{scan}flop output to logic inputs"
+    behind = "port" if owner == "PIN" else cell_type(level, owner) if level.kind[owner] != "macro" \
+        else f"{owner} {base_name(pin)}"
+    if flops and pins == ["D"]:
+        return f"flop D pins behind {behind}"
+    if all(level.kind.get(load) == "macro" for load, _ in loads):
+        memory = "SRAM" if all(level.design["cells"][load]["master"].startswith("fakeram") for load, _ in loads) \
+            else "partition"
+        return f"input port to {memory}" if owner == "PIN" else f"{memory} inputs behind {behind}"
+    if all(load == "PIN" for load, _ in loads):
+        return f"output port behind {behind}"
+    return "rest"
+
+
+# Group the hold buffers of a level by stage, and within each group by driver and loads
+def hold_groups(level, chains):
+    groups = defaultdict(Counter)
+    details = defaultdict(lambda: defaultdict(Counter))
+    for name, (driver, loads) in chains.items():
+        stage = level.hold_stage[name]
+        group = chain_group(level, driver, loads)
+        groups[group][stage] += 1
+        details[group][chain_label(level, driver, loads)][stage] += 1
+    return groups, details
+
+
+def by_size(item):
+    return item[0] == "rest", -sum(item[1].values()), item[0]
+
+
+# Print the groups, each with its chains of at least the given size below it
+def hold_table(level, groups, details, title, listed, smallest):
+    stages = HOLD_STAGES[level.name]
+    rows = []
+    for group, by_stage in sorted(groups.items(), key=by_size):
+        rows.append((group, by_stage))
+        if group not in listed:
+            continue
+        small = Counter()
+        chains = 0
+        for label, counts in sorted(details[group].items(), key=by_size):
+            if sum(counts.values()) >= smallest:
+                rows.append(("  " + label, counts))
+            else:
+                small.update(counts)
+                chains += 1
+        if chains:
+            rows.append((f"  {chains} smaller group{'s' if chains > 1 else ''}", small))
+    width = max(len(label) for label, _ in rows + [("group", None)]) + 2
+    print(f"\n{title}")
+    print(f"{'group':<{width}}" + "".join(f"{HOLD_COLUMNS[stage]:>7}" for stage in stages) + f"{'total':>8}")
+    for label, counts in rows:
+        print(f"{label:<{width}}" + "".join(f"{counts[stage]:>7}" for stage in stages) + f"{sum(counts.values()):>8}")
+    totals = Counter()
+    for counts in groups.values():
+        totals.update(counts)
+    print(f"{'total':<{width}}" + "".join(f"{totals[stage]:>7}" for stage in stages) + f"{sum(totals.values()):>8}")
+
+
+# Units of the top
+
+# Give every unnamed cell the units that its loads reach, through other unnamed cells
+def reached_units(level, name, memo, path):
+    if name == "PIN":
+        return frozenset(["ports"])
+    if "." in name:
+        return frozenset([name.split(".")[0]])
+    if level.kind.get(name) == "macro":
+        return frozenset([name])
+    if path and is_flop(level, name):
+        return frozenset(["unnamed flops"])
+    if name in memo:
+        return memo[name]
+    if name in path:
+        return frozenset()
+    path.add(name)
+    found = set()
+    master = level.masters[level.design["cells"][name]["master"]]
+    for pin, net in level.net_of[name].items():
+        if master["pins"].get(pin) == "OUTPUT":
+            for owner, _ in level.sinks.get(net, []):
+                found |= reached_units(level, owner, memo, path)
+    path.discard(name)
+    memo[name] = frozenset(found)
+    return memo[name]
+
+
+# Placed cells of the top by unit: synthesized cells named under the unit,
+# and the other cells whose loads all lie in that one unit
+UNIT_COLUMNS = {"synthesized": "logic", "pass driver": "logic", "tie": "logic", "hold": "hold",
+                "port buffer": "port, repair", "repair": "port, repair"}
+UNIT_HEADINGS = ("named", "logic", "hold", "port, repair", "other")
+
+
+def unit_cells(level):
+    cells = defaultdict(Counter)
+    memo = {}
+    for name in level.counted():
+        if "." in name:
+            cells[name.split(".")[0]]["named"] += 1
+            continue
+        units = reached_units(level, name, memo, set())
+        unit = next(iter(units)) if len(units) == 1 else "several units or none"
+        cells[unit][UNIT_COLUMNS.get(level.kind[name], "other")] += 1
+    return {unit: {column: cells[unit][column] for column in UNIT_HEADINGS} for unit in sorted(cells)}
+
+
+# Figures of a level, for the summary and the JSON file
+
+def figures(level, causes, groups, details, units):
+    counted = level.counted()
+    kinds = Counter(level.kind[name] for name in counted)
+    area = Counter()
+    for name in counted:
+        area[level.kind[name]] += level.area(name)
+    rebuilt = sum(1 for name in counted if level.kind[name] == "repair" and name.startswith("remap"))
+    parts = {
+        "synthesized": kinds["synthesized"] + kinds["pass driver"] + kinds["tie"],
+        "hold buffers": kinds["hold"],
+        "port buffers": kinds["port buffer"],
+        "repair buffers": kinds["repair"] - rebuilt,
+        "rebuilt logic": rebuilt,
+        "clock tree": kinds["clock tree"] + kinds["csr_clk delay chain"] + kinds["pass stage clock delay"],
+        "scan enable tree": kinds["scan_en tree"],
+        "pass repeaters": kinds["pass repeater"],
+    }
+    if sum(parts.values()) != len(counted):
+        raise SystemExit("census: the summary does not add up to the placed cells")
+    summary = {"placed cells": len(counted), **parts}
+    summary["cell area (um2)"] = round(sum(area.values()), 2)
+    summary["hold buffer area (um2)"] = round(area["hold"], 2)
+    with open(level.def_path, "rb") as def_file:
+        md5 = hashlib.md5(def_file.read()).hexdigest()
+    return {
+        "def": level.def_path,
+        "md5": md5,
+        "revision": level.revision,
+        "summary": summary,
+        "causes": causes,
+        "area by kind (um2)": {kind: round(value, 2) for kind, value in sorted(area.items())},
+        "hold stages": {stage: count for stage, count in Counter(level.hold_stage.values()).items()},
+        "hold groups": {label: dict(by_stage) for label, by_stage in groups.items()},
+        "hold chains": {group: {label: dict(by_stage) for label, by_stage in chains.items()}
+                        for group, chains in details.items()},
+        "units": units,
+    }
+
+
+def summary_table(name, result):
+    print(f"\n{name} summary ({result['revision']} revision, DEF md5 {result['md5']})")
+    for label, value in result["summary"].items():
+        print(f"  {label:<26}{value:>12}")
+
+
+# Put two runs side by side, level by level
+def compare(before, after):
+    for name, new in after["levels"].items():
+        old = before["levels"].get(name)
+        if old is None:
+            continue
+        print(f"\n{name}: {old['revision']} revision (before) against {new['revision']} revision (after)")
+        rows = [(label, old["summary"].get(label, 0), value) for label, value in new["summary"].items()]
+        causes = list(new["causes"]) + [label for label in old["causes"] if label not in new["causes"]]
+        rows += [(f"cause: {label}", old["causes"].get(label, 0), new["causes"].get(label, 0)) for label in causes]
+        labels = set(old["hold groups"]) | set(new["hold groups"])
+        groups = [(f"hold: {label}", sum(old["hold groups"].get(label, {}).values()),
+                   sum(new["hold groups"].get(label, {}).values())) for label in labels]
+        rows += sorted(groups, key=lambda row: (-row[2], row[0]))
+        chains = Counter()
+        for sign, run in ((-1, old), (1, new)):
+            for group in run.get("hold chains", {}).values():
+                for label, by_stage in group.items():
+                    chains[label] += sign * sum(by_stage.values())
+        large = sorted((label for label, change in chains.items() if abs(change) >= 10),
+                       key=lambda label: -chains[label])
+        rows += [(f"hold chain: {label}", chain_total(old, [label]), chain_total(new, [label])) for label in large]
+        small = [label for label, change in chains.items() if change and label not in large]
+        if small:
+            rows.append((f"hold chains that changed by less than 10 ({len(small)})",
+                         chain_total(old, small), chain_total(new, small)))
+        units = set(old.get("units", {})) | set(new.get("units", {}))
+        for unit in sorted(units):
+            for column in UNIT_HEADINGS:
+                rows.append((f"unit {unit}, {column}", old.get("units", {}).get(unit, {}).get(column, 0),
+                             new.get("units", {}).get(unit, {}).get(column, 0)))
+        side_by_side(rows)
+    if "all levels" in before and "all levels" in after:
+        print("\nall levels, each partition counted as often as it is placed")
+        side_by_side([(label, before["all levels"][label], value) for label, value in after["all levels"].items()])
+
+
+def chain_total(run, labels):
+    return sum(sum(group.get(label, {}).values()) for group in run.get("hold chains", {}).values() for label in labels)
+
+
+def side_by_side(rows):
+    width = max(len(label) for label, _, _ in rows) + 2
+    print(f"  {'figure':<{width}}{'before':>12}{'after':>12}{'change':>12}")
+    for label, old, new in rows:
+        if old or new:
+            change = round(new - old, 2)
+            print(f"  {label:<{width}}{old:>12}{new:>12}{change:>+12}")
 
 
 def percent(count, total):
@@ -435,7 +734,7 @@ def table(rows, total, title):
 
 
 # Print the census of one level
-def report(level, detail):
+def report(level, detail, groups, details, units):
     counted = level.counted()
     kinds = Counter(level.kind[name] for name in counted)
     physical = Counter(kind for kind in level.kind.values() if kind in PHYSICAL)
@@ -449,7 +748,7 @@ def report(level, detail):
           f"{len(level.removed)} gone in the layout flow")
 
     rows = [(kind, kinds[kind]) for kind in ("synthesized", "pass driver", "pass repeater", "tie", "scan_en tree",
-                                              "clock tree", "csr_clk delay chain") if kinds[kind]]
+                                              "clock tree", "csr_clk delay chain", "pass stage clock delay") if kinds[kind]]
     holds = Counter(level.hold_stage.values())
     for stage in HOLD_STAGES[level.name]:
         if holds[stage]:
@@ -481,15 +780,17 @@ def report(level, detail):
         for (label, prefix, basis, area), count in sorted(cross.items()):
             print(f"  {label:<26}{prefix:<12}{basis:<7}{area:<15}{count:>6}")
 
-        # List the hold buffers by the endpoints their chains reach
-        print("\nhold buffers of the top by stage and endpoint (ten largest groups a stage)")
-        for stage in HOLD_STAGES[level.name]:
-            ends = Counter()
-            for name, held in level.hold_stage.items():
-                if held == stage:
-                    ends[", ".join(sorted({endpoint(level, owner, pin) for owner, pin in level.leaves(name)}))] += 1
-            for label, count in ends.most_common(10):
-                print(f"  {stage:<16}{label:<44}{count:>6}")
+    # The top lists every group by driver and loads, a partition only its rest
+    if groups:
+        top = level.name == "gbe_top"
+        hold_table(level, groups, details, f"{level.name} hold buffers by group, per stage",
+                   list(groups) if top else ["rest"], 5 if top else 1)
+
+    if units:
+        print(f"\n{level.name} placed cells by unit, named or else by the unit that all their loads reach")
+        print(f"  {'unit':<24}" + "".join(f"{heading:>14}" for heading in UNIT_HEADINGS))
+        for unit, counts in units.items():
+            print(f"  {unit:<24}" + "".join(f"{counts[heading]:>14}" for heading in UNIT_HEADINGS))
 
     # Count added cells whose outputs drive nothing
     idle = 0
@@ -500,6 +801,10 @@ def report(level, detail):
             idle += 1
     print(f"\n{level.name}: {idle} placed cells drive no load")
 
+    result = figures(level, dict(rows), groups, details, units)
+    summary_table(level.name, result)
+    return result
+
 
 def main():
     parser = argparse.ArgumentParser(description="Count the placed cells of a routed level by cause.")
@@ -508,7 +813,11 @@ def main():
     parser.add_argument("--netlist", help="netlist to read in place of build/<level>/synth/<level>.v")
     parser.add_argument("--logs", help="stage logs, for the hold buffers of each stage")
     parser.add_argument("--build", default="build", help="build folder")
+    parser.add_argument("--revision", choices=("base", "final"), default="base",
+                        help="final reads the top of the final revision from <build>/final/gbe_top")
     parser.add_argument("--detail", action="store_true", help="list the top's repair buffers by name and place")
+    parser.add_argument("--json", help="write the figures of every level to this file")
+    parser.add_argument("--compare", help="figures of an earlier run (from --json) to put beside these")
     arguments = parser.parse_args()
     if (arguments.def_path or arguments.netlist or arguments.logs) and len(arguments.levels) != 1:
         parser.error("--def, --netlist and --logs go with exactly one level")
@@ -520,16 +829,23 @@ def main():
     if missing or not lef_paths:
         raise SystemExit(f"census: LEF missing: {missing or PLATFORM_LEF}")
     masters = read_lefs(lef_paths)
+    sys.setrecursionlimit(20000)
 
     failed = 0
+    results = {}
+    instances = Counter()
     for name in arguments.levels:
-        def_path = arguments.def_path or os.path.join(arguments.build, name, "final", name + ".def")
-        netlist_path = arguments.netlist or os.path.join(arguments.build, name, "synth", name + ".v")
-        log_dir = arguments.logs or os.path.join(arguments.build, name, "logs/asap7", name, "base")
+        work = os.path.join(arguments.build, name)
+        if arguments.revision == "final" and name == "gbe_top":
+            work = os.path.join(arguments.build, "final", name)
+        def_path = arguments.def_path or os.path.join(work, "final", name + ".def")
+        netlist_path = arguments.netlist or os.path.join(work, "synth", name + ".v")
+        log_dir = arguments.logs or os.path.join(work, "logs/asap7", name, "base")
         for path in (def_path, netlist_path, log_dir):
             if not os.path.exists(path):
                 raise SystemExit(f"census: {path} is missing")
-        level = Level(name, def_path, netlist_path, log_dir, masters)
+        revision = arguments.revision if name == "gbe_top" else "base"
+        level = Level(name, def_path, netlist_path, log_dir, masters, revision)
         level.classify()
         if level.unclassified:
             failed += len(level.unclassified)
@@ -537,11 +853,48 @@ def main():
             for cell, reason in level.unclassified[:20]:
                 print(f"  {cell}: {reason}", file=sys.stderr)
             continue
-        report(level, arguments.detail)
+
+        # Trace the hold chains before anything is printed
+        print(f"census: tracing {len(level.hold_stage)} hold buffers of {name}", file=sys.stderr)
+        chains, failures = hold_chains(level)
+        if failures:
+            failed += len(failures)
+            print(f"census: {name}: {len(failures)} hold buffers not traced to logic, a macro or a port",
+                  file=sys.stderr)
+            for cell, reason in failures[:20]:
+                print(f"  {cell}: {reason}", file=sys.stderr)
+            continue
+        groups, details = hold_groups(level, chains)
+        units = unit_cells(level) if name == "gbe_top" else {}
+        results[name] = report(level, arguments.detail, groups, details, units)
+        if name == "gbe_top":
+            instances = Counter(level.design["cells"][cell]["master"]
+                                for cell, kind in level.kind.items() if kind == "macro")
+
+    figures_out = {"generator": "scripts/cell_census.py", "build": arguments.build,
+                   "revision": arguments.revision, "levels": results}
+    if set(LEVELS) <= set(results):
+        # Count each partition as often as the top places it
+        print("\nall levels, each partition counted as often as the top places it ("
+              + ", ".join(f"{name} {instances[name]}" for name in LEVELS if name != "gbe_top") + ")")
+        totals = {}
+        for label in ("placed cells", "hold buffers", "port buffers", "repair buffers", "cell area (um2)"):
+            totals[label] = round(sum(results[name]["summary"][label] * (instances[name] or 1) for name in LEVELS), 2)
+            print(f"  {label:<26}{totals[label]:>12}")
+        figures_out["all levels"] = totals
+
+    if arguments.compare:
+        with open(arguments.compare) as earlier:
+            compare(json.load(earlier), figures_out)
+    if arguments.json:
+        with open(arguments.json, "w") as output:
+            json.dump(figures_out, output, indent=1)
+        print(f"census: figures written to {arguments.json}", file=sys.stderr)
+
     if failed:
-        print(f"census: FAIL, {failed} cells unclassified", file=sys.stderr)
+        print(f"census: FAIL, {failed} cells unclassified or hold buffers untraced", file=sys.stderr)
         return 1
-    print("\ncensus: every placed cell classified")
+    print("\ncensus: every placed cell classified and every hold buffer traced")
     return 0
 
 

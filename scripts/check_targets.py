@@ -2,6 +2,7 @@
 """Size and threshold-voltage targets over all levels"""
 
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -17,6 +18,12 @@ FINAL_PLANNED_TOTAL = 111000
 FINAL_TOP = pathlib.Path("build/final/gbe_top")
 SIZE_RATIO = 1.5
 SLVT_SHARE_MAX = 35.0
+
+# Power at the workload of release 1.0, in mW, which no later layout may
+# exceed. A top's power counts all levels.
+RELEASE_POWER = {"trie_bank": 18.111230, "aggregator": 45.621297, "gbe_top": 126.998399}
+FINAL_TOP_RELEASE_POWER = 128.331236
+SIGNOFF_DIR = pathlib.Path("build/signoff")
 
 # Cells that carry no function
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)", re.I)
@@ -75,6 +82,8 @@ def main():
                         help="LEVEL=PATH, a layout to read in place of the latest")
     parser.add_argument("--netlist", dest="netlists", action="append", default=[],
                         help="LEVEL=PATH, a synthesized netlist to read in place of the built one")
+    parser.add_argument("--signoff", default=str(SIGNOFF_DIR),
+                        help="folder of the sign-off runs whose power figures are read")
     parser.add_argument("--revision", choices=["base", "final"], default="base",
                         help="the final revision reads its own top and plans it at 14,000 cells")
     arguments = parser.parse_args()
@@ -128,6 +137,27 @@ def main():
             failures.append(f"{level}: SLVT share {share:.1f}% over {SLVT_SHARE_MAX}%")
 
     print(f"placed cells over all levels, each bank counted four times: {total} (planned {planned_total})")
+    if total > planned_total:
+        failures.append(f"placed cells over all levels {total}, over the planned {planned_total}")
+
+    # Power at the workload from each level's sign-off run
+    release_power = dict(RELEASE_POWER)
+    runs = {level: level for level in release_power}
+    if arguments.revision == "final":
+        release_power = {"gbe_top": FINAL_TOP_RELEASE_POWER}
+        runs = {"gbe_top": "gbe_top_final"}
+    print(f"{'level':12} {'power mW':>9} {'release 1.0':>11}")
+    for level, limit in release_power.items():
+        report = pathlib.Path(arguments.signoff) / runs[level] / "report.json"
+        try:
+            power = json.loads(report.read_text())["figures"]["power_mw"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            failures.append(f"{level}: no power figure in {report} ({error.__class__.__name__})")
+            print(f"{level:12} missing")
+            continue
+        print(f"{level:12} {power:9.3f} {limit:11.3f}")
+        if power > limit:
+            failures.append(f"{level}: power {power:.2f} mW over release 1.0's {limit:.2f} mW")
     for failure in failures:
         print(f"FAIL {failure}")
     print("targets: " + ("FAIL" if failures else "PASS"))
