@@ -96,9 +96,9 @@ FINAL_SCAN_NETLIST := $(abspath $(FINAL_WORK)/scan/gbe_top.v)
 .PHONY: scan-check-final xcheck-final
 scan-check-final:
 	@mkdir -p $(FINAL_WORK)/scan
-	@echo "scan-check: netlist of the final top from its placed database"
+	@echo "scan-check: netlist of the final top from its routed database"
 	@$(call orfs_final,NUM_CORES=$(SIM_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist \
-	  NETLIST_STAGE=3_place NETLIST_OUT=$(FINAL_SCAN_NETLIST)) > $(FINAL_WORK)/scan/netlist.log 2>&1 || { tail -20 $(FINAL_WORK)/scan/netlist.log; exit 1; }
+	  NETLIST_STAGE=6_final NETLIST_OUT=$(FINAL_SCAN_NETLIST)) > $(FINAL_WORK)/scan/netlist.log 2>&1 || { tail -20 $(FINAL_WORK)/scan/netlist.log; exit 1; }
 	@$(MAKE) --no-print-directory scan-check-gbe_top SIM_BUILD=$(FINAL_SIM_BUILD) SCAN_NETLIST_gbe_top=$(FINAL_SCAN_NETLIST)
 xcheck-final: build/final/design.json
 	@$(MAKE) --no-print-directory xcheck SIM_BUILD=$(FINAL_SIM_BUILD) SIM_DESIGN=build/final/design.json SIM_TB=build/final/src/tb

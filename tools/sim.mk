@@ -29,11 +29,13 @@ xcheck:
 	  echo $$? > $(SIM_BUILD)/xcheck/status; } 2>&1 | tee $(SIM_BUILD)/xcheck/run.log | grep --line-buffered -v 'warning'; \
 	$(call sim_verdict,xcheck,$(SIM_BUILD)/xcheck/status,$(SIM_BUILD)/xcheck/run.log,^xcheck PASS)
 
-# Scan shift of each placed level, the top with its partitions' netlists
+# Scan shift of each routed level, the top with its partitions' netlists.
+# The chains are ordered again after the clock tree, so the placed netlist
+# no longer holds them.
 SCAN_LEVELS := trie_bank aggregator gbe_top
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 CELL_FLAVOURS := $(SIM_BUILD)/scan/cell_flavours.v
-placed_db = build/$(1)/results/asap7/$(1)/base/3_place.odb
+routed_db = build/$(1)/results/asap7/$(1)/base/6_final.odb
 scan_dir = $(SIM_BUILD)/scan/$(1)
 $(foreach level,$(SCAN_LEVELS),$(eval SCAN_NETLIST_$(level) ?= $(SIM_BUILD)/scan/$(level)/$(level).v))
 scan_blocks_trie_bank :=
@@ -49,10 +51,10 @@ $(CELL_FLAVOURS): $(CELL_MODELS) scripts/cell_flavours.py
 	@python3 scripts/cell_flavours.py --output $@ $(CELL_MODELS)
 
 define scan_level
-$(SIM_BUILD)/scan/$(1)/$(1).v: $(call placed_db,$(1))
+$(SIM_BUILD)/scan/$(1)/$(1).v: $(call routed_db,$(1))
 	@mkdir -p $$(dir $$@)
 	@echo "scan-check: netlist of $(1) from $$<"
-	@$$(call orfs,$(1),run NUM_CORES=$(SIM_THREADS) RUN_SCRIPT=$$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist NETLIST_STAGE=3_place NETLIST_OUT=$$(abspath $$@)) > $$(dir $$@)/netlist.log 2>&1 \
+	@$$(call orfs,$(1),run NUM_CORES=$(SIM_THREADS) RUN_SCRIPT=$$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist NETLIST_STAGE=6_final NETLIST_OUT=$$(abspath $$@)) > $$(dir $$@)/netlist.log 2>&1 \
 	  || { tail -20 $$(dir $$@)/netlist.log; exit 1; }
 
 $(SIM_BUILD)/scan/$(1)/chains.json: SHELL := /bin/bash
