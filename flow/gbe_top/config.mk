@@ -24,6 +24,8 @@ export MIN_STRIP_UM = 10.8
 export PASS_BAND_UM = 60
 export PASS_BAND_EAST_GAP_UM = 4.32
 export IO_CONSTRAINTS = $(FLOW_DIR)/gbe_top/pins.tcl
+# Pins where release 1.0 placed them, before the pin placer runs
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/gbe_top/frozen_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/gbe_top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/gbe_top/fences.tcl
 export PDN_TCL = $(FLOW_DIR)/gbe_top/pdn.tcl

@@ -16,25 +16,39 @@ if { [env_var_exists_and_non_empty ECO_REPAIR_ARGS] } {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_args
 
-# Mend slew with 2% of the limit in hand
-repair_design -slew_margin 2
+# Mend slew with 7% of the limit in hand, so that every pin stays at least
+# 20 ps under the 320 ps that the scan flops' D pins allow at SS
+repair_design -slew_margin 7
+set slew_aim [expr {0.93 * 320.0}]
 
 # The pass wires are kept from the repairs above. Give a pass repeater the
-# next size where its far end comes within 2% of the 320 ps that the scan
-# flops' D pins allow at SS. A detour round the final revision's buses took
-# one a picosecond over.
-set upsized 0
-foreach repeater [get_cells pass_repeater_*] {
-  set output [get_pins -of_objects $repeater -filter "direction == output"]
+# next size where its far end comes within that margin, and a pass driver
+# the largest inverter where its repeater's input does. A detour round the
+# final revision's buses had left a repeater input 9.6 ps under the limit.
+proc worst_load_slew { pin } {
   set worst 0.0
-  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $load slew_max])}]
   }
-  if { $worst > 0.98 * 320.0 } {
+  return $worst
+}
+set upsized 0
+set drivers 0
+foreach repeater [get_cells pass_repeater_*] {
+  set input [get_pins -of_objects $repeater -filter "direction == input"]
+  if { [get_property $input slew_max] > $slew_aim } {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    if { [get_property $driver ref_name] ne "INVx13_ASAP7_75t_R" } {
+      replace_cell $driver INVx13_ASAP7_75t_R
+      incr drivers
+    }
+  }
+  if { [worst_load_slew [get_pins -of_objects $repeater -filter "direction == output"]] > $slew_aim } {
     replace_cell $repeater BUFx6f_ASAP7_75t_R
     incr upsized
   }
 }
+puts "ECO: $drivers pass drivers upsized for slew"
 puts "ECO: $upsized pass repeaters upsized for slew"
 
 # Route the changed nets and fill the rows again
