@@ -37,16 +37,10 @@ while { $clk_arrival - [mean_clock_arrival csr_clk slow] > 10 && $delays < 40 } 
 puts [format "Clock balance: %d buffers at the csr_clk root, mean arrival clk %.1f ps, csr_clk %.1f ps at SS" \
   $delays $clk_arrival [mean_clock_arrival csr_clk slow]]
 
-# Clock each pass stage in a window about the mean arrival of the top's clk
-# registers at SS, from which the port budgets count. The north stage drives
-# the pass outputs and comes 15 ps to 40 ps late, for the hold of those
-# outputs, within the 62.5 ps that registers on port paths may stand from
-# the mean. The south stage, which captures the pass inputs, stays within
-# 20 ps after the mean. A stage first taps higher tree levels while it is
-# later than its window, then gets delay buffers at its clock gate while it
-# is earlier. Moved two levels up to come 34 ps early, the south stage came
-# about 60 ps later on global routes than on placement wires, since the new
-# clock wire from the upper level is long.
+# Bring each pass stage's gated clock to the mean arrival of the top's clk
+# registers, one tree level at a time. The tree builder balances the subtree
+# behind a clock gate coarsely, and the north stage had come 90 ps late,
+# over the skew allowed between the registers of the port paths.
 proc mean_of { arrivals pattern } {
   set times {}
   dict for {pin time} $arrivals {
@@ -56,51 +50,26 @@ proc mean_of { arrivals pattern } {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-proc stage_offset { stage } {
-  set arrivals [dict get [::clock_arrival::sinks clk] slow]
-  return [expr {[mean_of $arrivals "$stage.*"] - [mean_of $arrivals "*"]}]
-}
-set stage_windows {u_pass_north {15 40} u_pass_south {-1000 20}}
-dict for {stage window} $stage_windows {
-  lassign $window earliest latest
-  set gate [$block findInst $stage.u_data_gate.u_icg]
-  set gate_clock [$gate findITerm CLK]
-  for { set step 0 } { $step < 6 } { incr step } {
-    set offset [stage_offset $stage]
+foreach stage {u_pass_north u_pass_south} {
+  set gate_clock [[$block findInst $stage.u_data_gate.u_icg] findITerm CLK]
+  for { set step 0 } { $step < 4 } { incr step } {
+    set arrivals [dict get [::clock_arrival::sinks clk] slow]
+    set late [expr {[mean_of $arrivals "$stage.*"] - [mean_of $arrivals "*"]}]
     set driver ""
     foreach iterm [[$gate_clock getNet] getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
       }
     }
-    if { $offset <= $latest || $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+    if { $late < 20 || $driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] } {
       break
     }
     set upper [[$driver findITerm A] getNet]
     $gate_clock disconnect
     $gate_clock connect $upper
     estimate_parasitics -placement
-    puts [format "Gated clock: %s was %.1f ps from the mean, now taps %s" $stage $offset [$upper getName]]
+    puts [format "Gated clock: %s was %.1f ps late, now taps %s" $stage $late [$upper getName]]
   }
-  set location [$gate getLocation]
-  for { set step 0 } { $step < 8 } { incr step } {
-    set offset [stage_offset $stage]
-    if { $offset >= $earliest } {
-      break
-    }
-    set delay_net [odb::dbNet_create $block "${stage}_clock_delay_$step"]
-    $delay_net setSigType CLOCK
-    set delay_buffer [odb::dbInst_create $block $delay_master "${stage}_clock_delay_buffer_$step"]
-    [$delay_buffer findITerm A] connect [$gate_clock getNet]
-    $gate_clock disconnect
-    $gate_clock connect $delay_net
-    [$delay_buffer findITerm Y] connect $delay_net
-    $delay_buffer setLocation {*}$location
-    $delay_buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    puts [format "Gated clock: %s was %.1f ps from the mean, delayed by one more buffer" $stage $offset]
-  }
-  puts [format "Gated clock: %s stands %.1f ps from the mean at SS" $stage [stage_offset $stage]]
 }
 
 # Free the scan enable so that hold repair also sees the shift paths. Its
