@@ -171,12 +171,12 @@ key cache. The runs named here are runs of the final revision's testbench.
      - The final top's synthesized count was compared with a placed budget, and the placed total was understated.
      - low
      - Placed counts use the Levels table's basis: about 29,000 for the final top and 123,500 for all levels against 111,000. Most of the excess comes from the base, and neither budget holds.
-     - Synthesis of the final top (``make synth-final``: 15,756 cells, 4,890 more than the base top). The placed count waits for its layout.
+     - Synthesis of the final top (``make synth-final``: 15,756 cells, 4,890 more than the base top). Layout of the final top: 31,359 placed cells in release 1.0, 125,858 over all levels (``census-2``), which the hold recovery of ``recovery-1`` brings down.
    * - K7
      - The spine's room for stage 3 and the hit arrival register was not checked.
      - low
      - Over the aggregator's ``in_`` pins and 20 um on each side the spine holds 1,134 um2 of sites and 389 um2 of cells. Stage 3 was later dropped for the scan limit, and the hit arrival and fifth source make it about 39% full.
-     - Placement of the final top (not run yet).
+     - Placement of the final top: legal and routed, and its sign-off's placement and routing checks pass (``final-signoff-1``). The spine's fill was not measured on the layout.
    * - K8
      - The lookup was counted at 12 gate levels, and a recount gives 14 to 15.
      - low
