@@ -171,7 +171,7 @@ key cache. The runs named here are runs of the final revision's testbench.
      - The final top's synthesized count was compared with a placed budget, and the placed total was understated.
      - low
      - Placed counts use the Levels table's basis: about 29,000 for the final top and 123,500 for all levels against 111,000. Most of the excess comes from the base, and neither budget holds.
-     - Synthesis of the final top (``make synth-final``: 15,756 cells, 4,890 more than the base top). Layout of the final top: 31,359 placed cells in release 1.0, 125,858 over all levels (``census-2``), which the hold recovery of ``recovery-1`` brings down.
+     - Synthesis of the final top (``make synth-final``: 15,756 cells, 4,890 more than the base top). Layout of the final top: 31,359 placed cells in release 1.0, 125,858 over all levels (``census-2``); after the hold recovery 24,259 and 108,386, within the 111,000 (``recovery-1``).
    * - K7
      - The spine's room for stage 3 and the hit arrival register was not checked.
      - low

@@ -252,3 +252,48 @@ this folder.
      - 0
      - 0
      - DEF of every level equal to the signed-off layouts
+   * - hold-causes-1
+     - all base levels
+     - release 1.0's clock tree again, database before repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,855, 272 and 903 ends under the 15 ps hold margin after the tree
+   * - fix-scan-order-1
+     - aggregator
+     - detailed route, release 1.0's cell lists, chains reordered
+     - +87.2
+     - 0
+     - 
+     - 0
+     - not run
+     - 22,917 cells, 1,065 hold buffers (release 1.0: 30,943 and 8,871)
+   * - fix-setup-aim-1
+     - aggregator, gbe_top
+     - detailed route, setup aim 150 ps and 80 ps
+     - +200.7, +108.5
+     - 0
+     - +14.2, +16.6
+     - 0
+     - not run
+     - 22,710 and 20,389 cells
+   * - fix-pass-clocks-1
+     - gbe_top
+     - whole sign-off, north pass stage 15 to 40 ps late; withdrawn
+     - 
+     - 0
+     - 
+     - 0
+     - not reached
+     - port skew 68.9 ps at SS, over 62.5 ps
+   * - recovery-1
+     - all four levels, both revisions
+     - whole sign-off with --record in the working tree
+     - +381.9, +185.8, +161.6, +117.5
+     - 0
+     - +8.8, +7.0, +15.4, +15.3
+     - 0
+     - 0 on the drawn windows
+     - 101,254 cells over all base levels, 108,386 final (release 1.0: 117,819 and 125,858)
