@@ -103,6 +103,35 @@ signoff: layouts final-layouts reference
 	exit $$status
 own-checks: scan-check xcheck formal targets flat-timing
 
+# A release run, from a clean checkout: release 1.0 built in its own folder
+# beside the layouts of both revisions, then make signoff RELEASE=1, the
+# hand-off views and a second DRC draw of both tops. Each step's start, end
+# and status go to build/release.log; the target fails if any step did.
+RELEASE_SEED := 1
+.PHONY: release drc-second-draw
+release:
+	@mkdir -p build; status=0; \
+	note() { echo "release: $$* $$(date -u '+%F %T')" | tee -a build/release.log; }; \
+	note "reference and layouts start"; \
+	{ $(MAKE) --no-print-directory reference > build/release-reference.log 2>&1; echo $$? > build/release-reference.status; } & \
+	$(MAKE) --no-print-directory layouts final-layouts || status=1; \
+	note "layouts end, status $$status"; \
+	wait; test "$$(cat build/release-reference.status)" = 0 || status=1; \
+	note "reference end (log build/release-reference.log), status $$status"; \
+	for step in "signoff RELEASE=1" handoff drc-second-draw; do \
+	  note "$$step start"; \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	  note "$$step end, status $$status"; \
+	done; \
+	exit $$status
+drc-second-draw:
+	@status=0; \
+	for level in gbe_top gbe_top_final; do \
+	  echo "DRC draw with seed $(RELEASE_SEED) of $$level"; \
+	  signoff run signoff/$$level.toml --only drc --seed $(RELEASE_SEED) --out build/signoff-seed$(RELEASE_SEED)/$$level || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off views of every level of both revisions
 HANDOFF := build/handoff
 .PHONY: handoff
