@@ -34,8 +34,12 @@ scripts/cell_census.py gbe_top --revision final`` counted the cells, with
 ``--compare`` against the figures of ``census-2``. The final top had a
 partial run only (``--only frozen,slack,electrical,clocks,parasitics,power,ir``,
 own ``--out``), in which every group passed, since a whole run did not fit
-in the time left for these runs. Its bench, coverage, mutants, equivalence,
-DRC, LVS and the other groups were not run on this layout. Power is sign-off's, at
+in the time left for these runs. A later run of every check but DRC and
+LVS, with ``--record`` (own ``--out``), passed 28 checks on the same
+layout, among them the bench, coverage, mutants, gate simulation,
+equivalence and RTL checks, and wrote the final top's figures to
+``runs/signoff.csv``; they equal the partial run's. DRC and LVS of this
+layout were left to the release run (``release-1.1``). Power is sign-off's, at
 the workload of the bench, as in release 1.0. The figures of release 1.0
 are those of ``census-2`` and ``release-1.0``.
 
@@ -46,6 +50,7 @@ trie_bank      SIGNOFF PASS, 29 passed                        699 s
 aggregator     SIGNOFF PASS, 29 passed                        about 1,280 s
 gbe_top        SIGNOFF PASS, 31 passed                        about 4,350 s
 gbe_top_final  SIGNOFF PARTIAL, 7 groups passed               781 s
+gbe_top_final  SIGNOFF PARTIAL, 28 passed; DRC, LVS not run      776 s
 =============  =============================================  ===========
 
 Before and after
@@ -122,9 +127,8 @@ What was not done or not checked
 * Release 1.1 is not made: the runs above were made in the working tree,
   not from a clean checkout, and neither ``make handoff`` nor a second DRC
   draw of the tops was run on these layouts.
-* DRC judged the windows that each run drew, as in release 1.0. The final
-  top had no DRC, LVS, bench, coverage, mutant or equivalence run on this
-  layout.
+* DRC judged the windows that each run drew, as in release 1.0. In the
+  working tree the final top had no DRC or LVS run on this layout.
 * The scan reorder lengthened the aggregator's wires to 359,776 um from
   294,940 um (sign-off's figure), since a link now runs to a flop of the
   same leaf rather than to the nearest flop. Its routing and DRC passed.
