@@ -290,10 +290,10 @@ this folder.
      - port skew 68.9 ps at SS, over 62.5 ps
    * - recovery-1
      - all four levels, both revisions
-     - whole sign-off with --record in the working tree
+     - whole sign-off with --record in the working tree; the final top every check but DRC and LVS
      - +381.9, +185.8, +161.6, +117.5
      - 0
      - +8.8, +7.0, +15.4, +15.3
      - 0
-     - 0 on the drawn windows
+     - 0 on the drawn windows of the base levels
      - 101,254 cells over all base levels, 108,386 final (release 1.0: 117,819 and 125,858)
