@@ -101,7 +101,16 @@ signoff: layouts final-layouts reference
 	done; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-final || status=1; \
 	exit $$status
-own-checks: scan-check xcheck formal targets flat-timing
+own-checks: scan-check xcheck formal targets flat-timing abstracts
+
+# Each level's LEF keeps its size, origin and pins, supply pins included:
+# the base levels against release 1.0 (make reference), the final top
+# against the base top
+.PHONY: abstracts abstracts-final
+abstracts:
+	python3 scripts/check_abstracts.py
+abstracts-final:
+	python3 scripts/check_abstracts.py --revision final
 
 # A release run, from a clean checkout: release 1.0 built in its own folder
 # beside the layouts of both revisions, then make signoff RELEASE=1, the
@@ -170,4 +179,4 @@ targets-final:
 	python3 scripts/check_targets.py --revision final
 flat-timing-final:
 	FLAT_TOP_DIR=build/signoff/gbe_top_final FLAT_OUT=build/flat_timing_final scripts/flat_timing.sh
-own-checks-final: scan-check-final xcheck-final targets-final flat-timing-final
+own-checks-final: scan-check-final xcheck-final targets-final flat-timing-final abstracts-final
