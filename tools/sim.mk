@@ -51,7 +51,7 @@ $(CELL_FLAVOURS): $(CELL_MODELS) scripts/cell_flavours.py
 	@python3 scripts/cell_flavours.py --output $@ $(CELL_MODELS)
 
 define scan_level
-$(SIM_BUILD)/scan/$(1)/$(1).v: $(call routed_db,$(1))
+$(SIM_BUILD)/scan/$(1)/$(1).v: $(call routed_db,$(1)) $(FLOW_DIR)/common/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
 	@echo "scan-check: netlist of $(1) from $$<"
 	@$$(call orfs,$(1),run NUM_CORES=$(SIM_THREADS) RUN_SCRIPT=$$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist NETLIST_STAGE=6_final NETLIST_OUT=$$(abspath $$@)) > $$(dir $$@)/netlist.log 2>&1 \
