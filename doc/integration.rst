@@ -45,6 +45,10 @@ target fails and names each view that it could not find.
        budgets are resolved into delays against a reference register clock
        pin, and the clocks are propagated. Each is read back alone once.
 
+The LEF of every base level keeps release 1.0's size, origin and pins,
+supply pins included, and the final top's keeps the base top's; ``make
+abstracts`` and ``make abstracts-final`` check this after a build.
+
 Note that every constant output (``out_data[255:209]`` of the top and of the
 aggregator) has a tie cell and a net of its own, so no two pins of a level
 are joined inside it.

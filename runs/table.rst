@@ -297,3 +297,12 @@ this folder.
      - 0
      - 0 on the drawn windows of the base levels
      - 101,254 cells over all base levels, 108,386 final (release 1.0: 117,819 and 125,858)
+   * - release-1.1
+     - all four levels, both revisions
+     - make release from a clean checkout of c9412f2: whole sign-off with --release, own checks, hand-off, second DRC draw of both tops; the final top then mended (supply pins) and signed off again in the working tree
+     - +381.9, +185.8, +161.6, +117.5
+     - 0
+     - +8.8, +7.0, +15.4, +15.3
+     - 0
+     - 0 on the drawn windows, tops drawn twice
+     - 101,254 cells over all base levels, 108,386 final
