@@ -124,9 +124,10 @@ enable), against 2,489 in release 1.0.
 What was not done or not checked
 --------------------------------
 
-* Release 1.1 is not made: the runs above were made in the working tree,
-  not from a clean checkout, and neither ``make handoff`` nor a second DRC
-  draw of the tops was run on these layouts.
+* The runs above were made in the working tree, not from a clean
+  checkout, and neither ``make handoff`` nor a second DRC draw of the tops
+  was run in them. ``release-1.1`` did both from a clean checkout, on
+  layouts equal to these.
 * DRC judged the windows that each run drew, as in release 1.0. In the
   working tree the final top had no DRC or LVS run on this layout.
 * The scan reorder lengthened the aggregator's wires to 359,776 um from
