@@ -306,3 +306,12 @@ this folder.
      - 0
      - 0 on the drawn windows, tops drawn twice
      - 101,254 cells over all base levels, 108,386 final
+   * - release-1.1.1
+     - all four levels, both revisions
+     - make release from a clean checkout of 726b5b9, beside the locked limits: whole sign-off with --release, own checks, hand-off, second DRC draw of both tops; the final top's supply pins mended
+     - +381.9, +185.8, +161.6, +117.5
+     - 0
+     - +8.8, +7.0, +15.4, +15.3
+     - 0
+     - 0 on the drawn windows, tops drawn twice
+     - 101,254 cells over all base levels, 108,386 final
