@@ -110,3 +110,8 @@ doc/images/gbe_top_final_route.png: FORCE
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/gbe_top/draw_route.tcl
 doc/images/gbe_top_final_small.png: doc/images/gbe_top_final_route.png
 	convert $< -resize 640x $@
+
+# Spare cells of the routed final top
+.PHONY: spares-final
+spares-final:
+	$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/spare_report.tcl RUN_LOG_NAME_STEM=6_spares)

@@ -166,3 +166,8 @@ doc/images/gbe_top_route.png: FORCE
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath build/gbe_top/final/gbe_top.def) IMAGE=$(abspath $@) RESOLUTION=0.4 \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEFS="$(wildcard build/gbe_top/blocks/*.lef)" \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/gbe_top/draw_route.tcl
+
+# Spare cells of each routed level: clusters, share and reach (spares.rpt)
+$(foreach level,$(LAYOUT_LEVELS),$(eval spares-$(level): ; $$(call orfs,$(level),NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/spare_report.tcl RUN_LOG_NAME_STEM=6_spares)))
+.PHONY: spares $(addprefix spares-,$(LAYOUT_LEVELS))
+spares: $(addprefix spares-,$(LAYOUT_LEVELS))

@@ -42,6 +42,13 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# Keep both tie cells of each revision bit, the one that nothing reads too,
+# so that a change of metal alone can select the other
+set ties [get_cells -quiet -hierarchical {*u_rev_lo *u_rev_hi}]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 synthesize -stages $out_dir/stages
 
 # Write the reports
