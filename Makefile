@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/handoff.mk
 include tools/final.mk
+include tools/eco.mk
 include tools/sim.mk
 include formal/formal.mk
 

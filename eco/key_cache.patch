@@ -211,9 +211,9 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
 +  logic [31:0] cache_hits;
 +  logic        cache_write;
    logic [31:0] read_value;
- 
-   // Synchronize the front end toggle and reset flag
-@@ -77,6 +82,22 @@
+   logic [7:0]  revision_low;
+   logic [7:0]  revision_high;
+@@ -80,6 +85,22 @@
      end
    end
  
@@ -236,7 +236,7 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
    // Event counters, write to clear
    top_csr_counter u_rows (
      .clk   (clk),
-@@ -110,6 +131,14 @@
+@@ -113,6 +134,14 @@
      .value (queries)
    );
  
@@ -248,13 +248,13 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
 +    .value (cache_hits)
 +  );
 +
-   // Select the read value
-   always_comb begin
-     case (held_addr)
-@@ -120,6 +149,8 @@
+   // Revision field of CONFIG. Each bit has a tie cell of each value side by
+   // side, and the one that REVISION names drives the read select, so that a
+   // later revision is set by a change of metal and vias alone
+@@ -137,6 +166,8 @@
        REG_GROUPS: read_value = groups;
        REG_QUERIES: read_value = queries;
-       REG_CONFIG: read_value = {16'd0, REVISION, 8'(COMBINE_DEPTH)};
+       REG_CONFIG: read_value = {16'd0, revision, 8'(COMBINE_DEPTH)};
 +      REG_CACHE_CTRL: read_value = {31'd0, cache_enable};
 +      REG_CACHE_HITS: read_value = cache_hits;
        default: read_value = '0;

@@ -33,6 +33,9 @@ module top_csr_core
   logic [31:0] groups;
   logic [31:0] queries;
   logic [31:0] read_value;
+  logic [7:0]  revision_low;
+  logic [7:0]  revision_high;
+  logic [7:0]  revision;
 
   // Synchronize the front end toggle and reset flag
   sync_cell u_request_sync (
@@ -110,6 +113,20 @@ module top_csr_core
     .value (queries)
   );
 
+  // Revision field of CONFIG. Each bit has a tie cell of each value side by
+  // side, and the one that REVISION names drives the read select, so that a
+  // later revision is set by a change of metal and vias alone
+  // (specification, section Spare cells).
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    TIELOx1_ASAP7_75t_R u_rev_lo (.L (revision_low[i]));
+    TIEHIx1_ASAP7_75t_R u_rev_hi (.H (revision_high[i]));
+    if (REVISION[i]) begin : g_high
+      assign revision[i] = revision_high[i];
+    end else begin : g_low
+      assign revision[i] = revision_low[i];
+    end
+  end
+
   // Select the read value
   always_comb begin
     case (held_addr)
@@ -119,7 +136,7 @@ module top_csr_core
       REG_SPILLS: read_value = spills;
       REG_GROUPS: read_value = groups;
       REG_QUERIES: read_value = queries;
-      REG_CONFIG: read_value = {16'd0, REVISION, 8'(COMBINE_DEPTH)};
+      REG_CONFIG: read_value = {16'd0, revision, 8'(COMBINE_DEPTH)};
       default: read_value = '0;
     endcase
   end

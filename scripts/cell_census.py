@@ -37,6 +37,7 @@ ADDED_NAMES = [
     (r"clkbuf_.+|clkload\d+", "clock tree"),
     (r"hold\d+", "hold"),
     (r"port_tie_\d+", "tie"),
+    (r"spare_c\d+_\w+", "spare"),
     (r"scan_en_buffer_\d+_\d+", "scan_en tree"),
     (r"input\d+|output\d+", "port buffer"),
     (r"(load_slew|max_length|max_cap|wire|rebuffer|split|remap|fanout|gain)\d+", "repair"),
@@ -606,8 +607,8 @@ def reached_units(level, name, memo, path):
 # Placed cells of the top by unit: synthesized cells named under the unit,
 # and the other cells whose loads all lie in that one unit
 UNIT_COLUMNS = {"synthesized": "logic", "pass driver": "logic", "tie": "logic", "hold": "hold",
-                "port buffer": "port, repair", "repair": "port, repair"}
-UNIT_HEADINGS = ("named", "logic", "hold", "port, repair", "other")
+                "port buffer": "port, repair", "repair": "port, repair", "spare": "spare"}
+UNIT_HEADINGS = ("named", "logic", "hold", "port, repair", "spare", "other")
 
 
 def unit_cells(level):
@@ -641,6 +642,7 @@ def figures(level, causes, groups, details, units):
         "clock tree": kinds["clock tree"] + kinds["csr_clk delay chain"] + kinds["pass stage clock delay"],
         "scan enable tree": kinds["scan_en tree"],
         "pass repeaters": kinds["pass repeater"],
+        "spare cells": kinds["spare"],
     }
     if sum(parts.values()) != len(counted):
         raise SystemExit("census: the summary does not add up to the placed cells")
@@ -747,7 +749,7 @@ def report(level, detail, groups, details, units):
     print(f"netlist cells {len(level.synthesized)}: {in_netlist} placed, {macros} macros, "
           f"{len(level.removed)} gone in the layout flow")
 
-    rows = [(kind, kinds[kind]) for kind in ("synthesized", "pass driver", "pass repeater", "tie", "scan_en tree",
+    rows = [(kind, kinds[kind]) for kind in ("synthesized", "pass driver", "pass repeater", "tie", "spare", "scan_en tree",
                                               "clock tree", "csr_clk delay chain", "pass stage clock delay") if kinds[kind]]
     holds = Counter(level.hold_stage.values())
     for stage in HOLD_STAGES[level.name]:

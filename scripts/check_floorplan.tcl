@@ -421,9 +421,11 @@ foreach bterm [$block getBTerms] {
     lappend chain_faults "chain $index ends on $last"
   }
 }
+# Spare registers (names spare_*) stand outside every chain until an ECO
+# uses one
 set unchained 0
 foreach inst [$block getInsts] {
-  if { [string match "SDFH*" [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]] } {
+  if { [string match "SDFH*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]] && ![dict exists $visited [$inst getName]] } {
     incr unchained
   }
 }
@@ -450,7 +452,7 @@ while { [llength $pending] > 0 } {
 }
 set needed 0
 foreach inst [$block getInsts] {
-  if { [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] } {
+  if { [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]] } {
     incr needed
   }
 }

@@ -21,13 +21,18 @@ export MAX_ROUTING_LAYER = M6
 # Scan
 export SCAN_CHAINS = clk 0 19
 
-# Placement
+# Placement, with 8 spare clusters on the grid besides those at the SRAM
+# pins and the port registers (specification, Spare cells)
+export SPARE_GRID = 8
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/port_ties.tcl
+export PORT_TIES = 1
 
 # Pins where release 1.0 placed them
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NICKNAME)/frozen_pins.tcl
 
-# Aim setup repair at release 1.0's slack at SS, which later layouts keep
-# within 10 ps. At its 10 ps default the repair stopped at about 90 ps here.
-export SETUP_SLACK_MARGIN = 150
+# Aim setup repair near release 1.1.1's slack at SS (+185.8 ps), which later
+# layouts keep within 10 ps. At its 10 ps default the repair stopped at about
+# 90 ps here. Aimed at release 1.0's 150 ps, the layout with spares stopped
+# at 161.7 ps at detailed routing, on an adder path whose capture flop is
+# clocked 52 ps before its launch flop and carries a hold buffer.
+export SETUP_SLACK_MARGIN = 180

@@ -16,7 +16,7 @@ export MACRO_ROWS_HALO_Y = 2
 # macro. Keep it inside the row halo, or it closes the spine and the gaps
 # beside the SRAM pins.
 export MACRO_PLACE_HALO = 1 1
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/outline.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/common/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export SCAN_KEEP_PATTERN = \.u_sync\.
 export SCAN_SYNC_FIRST = first_stage
@@ -26,5 +26,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl

@@ -44,10 +44,10 @@ fi
 # Hash the hooks and settings of each stage group
 route_files="route.mk partition_rc.tcl cts_post.tcl scan_reorder.tcl"
 floorplan_files=$(ls "$flow"/common/*.tcl "$flow"/common/*.mk $level_files | grep -v -e scan_stitch.tcl -e connect_supplies.tcl -e report_place.tcl -e abstract.tcl -e draw_place.tcl -e write_def.tcl -e write_netlist.tcl \
-  -e report_stage.tcl -e hold_causes.tcl -e feed_points.tcl -e port_ties.tcl -e write_sdc.tcl -e read_sdc_back.tcl $(printf -- ' -e %s' $route_files))
+  -e report_stage.tcl -e hold_causes.tcl -e feed_points.tcl -e port_ties.tcl -e post_global_place.tcl -e spares.tcl -e spare_report.tcl -e write_sdc.tcl -e read_sdc_back.tcl $(printf -- ' -e %s' $route_files))
 cat $floorplan_files | md5sum > "$results/.floorplan.new"
-place_files="$flow/common/scan_stitch.tcl $flow/common/connect_supplies.tcl"
-if grep -q 'common/port_ties.tcl' "$flow/$base/config.mk"; then
+place_files="$flow/common/scan_stitch.tcl $flow/common/connect_supplies.tcl $flow/common/post_global_place.tcl $flow/common/spares.tcl"
+if grep -q '^export PORT_TIES = 1' "$flow/$base/config.mk"; then
   place_files="$place_files $flow/common/port_ties.tcl"
 fi
 if [ "$level" = gbe_top_final ]; then

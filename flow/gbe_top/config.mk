@@ -40,9 +40,11 @@ export SCAN_END_AVOID = request_toggle|front_in_reset|acknowledge_toggle|core_in
 # Wire estimates
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/gbe_top/wire_rc.tcl
 
-# Placement
+# Placement, with 10 spare clusters on the grid besides those at the SRAM
+# pins and the port registers (specification, Spare cells)
+export SPARE_GRID = 10
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/port_ties.tcl
+export PORT_TIES = 1
 
 # Leave the netlist alone in the repair passes of timing-driven placement.
 # Their buffers are sized for cells still heaped at the die centre, and about

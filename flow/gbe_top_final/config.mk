@@ -11,6 +11,9 @@ export ADDITIONAL_GDS = $(PARTITION_VIEWS)/trie_bank/blocks/trie_bank.gds $(PART
 export GDS_ALLOW_EMPTY = fakeram.*
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/trie_bank/blocks/trie_bank_typical.lib $(PARTITION_VIEWS)/aggregator/blocks/aggregator_typical.lib
 
+# Two more spare clusters on the grid for the key cache's logic
+export SPARE_GRID = 12
+
 # Key cache registers in the west strip
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/gbe_top_final/fences.tcl
 export KEY_CACHE_UNIT = u_key_cache

@@ -22,7 +22,9 @@ export MAX_ROUTING_LAYER = M6
 # Scan
 export SCAN_CHAINS = clk 0 7
 
-# Placement
+# Placement, with 8 spare clusters on the grid besides those at the SRAM
+# pins and the port registers (specification, Spare cells)
+export SPARE_GRID = 8
 export PLACE_DENSITY = 0.62
 
 # Pins where release 1.0 placed them
