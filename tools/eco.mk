@@ -34,7 +34,8 @@ eco_typical_libs = '$$(TC_NLDM_LIB_FILES) $$(BLOCK_VIEWS)/trie_bank_typical.lib 
 
 define eco_rules
 .PHONY: eco-$(1) eco-src-$(1) eco-synth-$(1) eco-layout-$(1) eco-views-$(1) eco-xor-$(1)
-eco-$(1): eco-xor-$(1) eco-views-$(1)
+eco-$(1): eco-layout-$(1)
+	$(MAKE) --no-print-directory eco-xor-$(1) eco-views-$(1)
 	@echo "eco-$(1): $(call eco_dir,$(1))/final"
 
 # The released sources with the ECO's RTL change, and their design file
@@ -67,18 +68,20 @@ eco-layout-$(1): eco-synth-$(1)
 	cp build/gbe_top/blocks/trie_bank* build/gbe_top/blocks/aggregator* $(call eco_dir,$(1))/work/blocks/
 	$$(call orfs_eco,$(1),run RUN_SCRIPT=$(FLOW_DIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_CHANGE_TCL=$(abspath $(ECO_CHANGES)/$(1).tcl))
 	$$(call orfs_eco,$(1),do-6_report)
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 	$$(call orfs_eco,$(1),do-gds)
 	cp $(call eco_results,$(1))/6_final.def $(call eco_dir,$(1))/final/gbe_top.def
 	cp $(call eco_results,$(1))/6_final.gds $(call eco_dir,$(1))/final/gbe_top.gds
 
-# Hand-off views of the changed top, one corner a session
-eco-views-$(1): eco-layout-$(1)
+# Hand-off views of the changed top, one corner a session, once its layout
+# is written
+eco-views-$(1):
 	$$(call orfs_eco,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_slow ABSTRACT_CORNER=slow)
 	$$(call orfs_eco,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_fast ABSTRACT_CORNER=fast)
-	$$(call orfs_eco,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$(eco_typical_libs))
+	$$(call orfs_eco,$(1),run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_typical ABSTRACT_CORNER=typical TYPICAL_LIB_FILES=$$(eco_typical_libs))
 
 # Layers that differ from the release's GDS: only metal and via layers may
-eco-xor-$(1): eco-layout-$(1)
+eco-xor-$(1):
 	$(PYTHON_EXE) scripts/gds_xor.py --report $(call eco_dir,$(1))/final/layers.rpt $(call eco_dir,$(1))/base/gbe_top.gds $(call eco_dir,$(1))/final/gbe_top.gds
 endef
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_rules,$(name))))
