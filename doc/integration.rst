@@ -149,3 +149,47 @@ key cache.
    bit 1 set and at ``rst_n``. No result depends on them while the flush at
    the query start stays, and a change of them stays inside the top and
    moves no pin or partition.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 every level of both revisions carries spare cells in
+clusters of 19: a scan register with the gates for its enable and
+synchronous reset, two- and three-input gates, AND-OR cells, an XOR,
+inverters, buffers, delay cells and a tie cell of each value. The
+implementation plan gives the mix, the places and the reach in its section
+Spare cells. The clusters are named ``spare_c<cluster>_<role>`` in each
+level's netlist and DEF, with every input tied low to the cluster's own
+``TIELOx1`` and every output open, so they draw no switching power. Their
+registers are off the clock tree and off the scan chains until a change
+uses them. Keep them, with their ``dont_touch``, in any netlist that you
+rebuild from the views.
+
+Bits 15:8 of CONFIG come from a pair of tie cells each,
+``u_csr_core.g_revision[i].u_rev_lo`` and ``u_rev_hi`` side by side in
+``gbe_top``, so that a later revision is set in metal and vias alone and
+your driver can tell it apart. The base revision reads revision 0 and the
+final revision revision 1.
+
+A functional fix on a released top is made in metal and vias only, on the
+release's base layers:
+
+1. Write the RTL change as a patch and the layout change as a script of
+   the procedures in ``flow/eco/eco_procs.tcl``: ``eco::set_revision`` for
+   the revision field, ``eco::take_spare`` for the nearest free spare of a
+   cell type and ``eco::connect`` for each new connection. Put both in
+   ``eco/rehearsal`` and name the ECO in ``ECO_NAMES`` of the ECO make
+   rules, with the sources, the release build and the layout settings it
+   starts from.
+2. Run ``make eco-<name>``. It synthesizes the changed RTL, applies the
+   script to the release's routed database, routes the touched nets again,
+   writes the GDS, parasitics and views in ``build/eco/<name>/final``, and
+   stops if any cell was added, moved, resized or removed. Its
+   ``layers.rpt`` lists the GDS layers that differ from the release's; only
+   metal and via layers may.
+3. Sign off the result with ``signoff/eco_<name>.toml``, which compares it
+   with the release by ``[frozen]`` on base layers, pins, pin order and
+   outline, and the netlist with the synthesized change by ``equiv``.
+
+The rehearsal that set the revision of both tops this way is recorded in
+``runs/eco-rehearsal-1.rst``.

@@ -624,6 +624,140 @@ every M7 column over it. The worst sum, 1.50% (the top's VSS and a bank's
 worst rail), is half the 3%. These figures are estimates, because the SRAMs have only a typical
 view and count at the stated 3 mW and 5 mW.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a fix after tape-out can be made
+in metal and vias alone on the released base layers, and the top draws the
+revision field of CONFIG from tie cells, so that such a fix can also be told
+apart by software. Release 1.2 is the first base with both.
+
+Cluster
+~~~~~~~
+
+Spares come in clusters of 19 cells, chosen for the fixes that this design
+is likely to need: a missed enable or clear on a register, a wrong select or
+compare term, a lost inversion, a slow or weak net, and a hold miss after a
+rewiring.
+
+============================  ======  =================================================
+Cell                          Count   Use
+============================  ======  =================================================
+``SDFHx1``                    1       a register, with its scan input and enable
+``AO22x1``                    1       the register's load enable (new or held value)
+``AND2x2``                    1       the register's synchronous reset
+``NAND2x1``, ``NOR2x1``       1 each  two-input terms
+``NAND3x1``, ``NOR3x1``       1 each  three-input terms, such as an address compare
+``AOI21x1``, ``OAI21x1``      1 each  AND-OR terms of either polarity
+``AO21x1``                    1       an AND-OR term without inversion
+``XOR2x1``                    1       a compare or a parity bit
+``INVx1``                     2       inversions, the register's ``QN`` among them
+``BUFx2``, ``BUFx4``          1 each  repair of a slow or long net
+``HB1xp67``                   2       delay for a hold miss after a rewiring
+``TIEHIx1``                   1       a constant one
+``TIELOx1``                   1       a constant zero; it also ties the cluster's inputs
+============================  ======  =================================================
+
+The register has only an inverted output, like every register of the
+design, so a fix that needs ``Q`` takes one of the inverters. The register,
+the ``AO22x1`` and the ``AND2x2`` together make a register with enable and
+synchronous reset, as the RTL's registers are built.
+
+Every input of a cluster, the register's clock, data, scan input and scan
+enable included, is tied to the cluster's own ``TIELOx1``, so that no spare
+switches or floats, and every output is left open. The spare register is
+thus off the clock tree and off the scan chains. An ECO that uses it
+connects its clock to the nearest leaf net of the tree (the output net of
+a ``clkbuf`` cell), which adds one sink of about 0.6 fF to that leaf, and
+its scan enable to the nearest buffer of the ``scan_en`` tree. To join a
+chain, its scan input takes the ``QN`` of a chain flop beside it and its
+``QN`` drives the scan input that flop drove before, so that the chain grows
+by one register and inverts once more; the scan shift check then traces the
+new chain.
+
+Spare cells are named ``spare_c<cluster>_<role>``. The layout sets
+``dont_touch`` on every spare cell and every tie net of a cluster, so that
+repair neither sizes, buffers, moves nor removes them, and the spares are
+created after global placement, when dead logic removal and tie repair have
+run.
+
+Places
+~~~~~~
+
+Clusters are created after global placement (``flow/common/spares.tcl``)
+and then legalized with the rest of the cells. Each level takes
+
+* one cluster beside the signal pins of every SRAM, on the rows nearest the
+  middle of its pin edge,
+* one cluster beside the port registers of every face that has them, at the
+  centre of the registers that a port reaches through at most two gates
+  (ports that reach more than 64 registers, the clock, reset, scan and test
+  controls, are left out),
+* and a regular grid over the level's rows, whose pitch is set so that the
+  grid holds the level's ``SPARE_GRID`` clusters, each grid point taking the
+  nearest row pair within half a pitch and none closer than half a pitch to
+  another cluster.
+
+No cluster stands in a fence or, at the top, within 2 um of the pass band,
+whose rows hold one repeater for each pass wire.
+
+============  ======  =========  =====  =============  ============  ==========
+Level         SRAM    Port       Grid   Clusters       Spare cells   Reach aim
+============  ======  =========  =====  =============  ============  ==========
+trie_bank     4       3          8      15             285           40 um
+aggregator    8       3          8      19             361           60 um
+gbe_top       0       4          10     14             266           100 um
+final top     0       4          12     16             304           100 um
+============  ======  =========  =====  =============  ============  ==========
+
+Spares take between 1% and 2% of each level's placed cells. The reach of a
+level is the largest distance, in x plus y, from any of its registers to
+the nearest spare register that is still free; the plan aims at the figures
+above, about half the level's shorter side. ``make spares-<level>`` and
+``make spares-final`` report the clusters, the share and the reach of each
+routed level (``spares.rpt`` in its reports) and fail when the share leaves
+1% to 2%, when a cluster lacks a cell or when a spare is not held. Their
+figures for release 1.2 stand in the run record ``spares-1``.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each of the eight bits of CONFIG's revision field (bits 15:8) comes from a
+tie cell of its own in ``top_csr_core``: the instances
+``u_csr_core.g_revision[i].u_rev_lo`` (``TIELOx1``) and
+``u_csr_core.g_revision[i].u_rev_hi`` (``TIEHIx1``) stand side by side, and
+the one that ``REVISION`` in ``gbe_pkg`` names drives the bit into the read
+select, whose gates read it like any other signal. The other tie's output
+is left open. Synthesis and the layout hold both cells and their nets
+(``dont_touch``), so that they keep their names and neither dead logic
+removal nor tie repair takes them, and the layout puts the idle tie beside
+the one in use. A change of metal and vias alone then moves the bit's loads
+from one tie to the other (``eco::set_revision``), and sign-off's
+equivalence and RTL checks compare the changed layout with the RTL that
+sets the new value. The base revision reads revision 0 and the final
+revision revision 1, as the interface document states.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make eco-<name>`` makes a metal-only change on a released top from two
+files in ``eco/rehearsal``: the RTL change as a patch and the change of the
+layout as a script of ``flow/eco/eco_procs.tcl`` procedures. It synthesizes
+the changed RTL with the top's own script and constraints, copies the
+release's routed database and layout beside the ECO, applies the script,
+takes the wires of every touched net out and routes them again globally and
+in detail, and then writes the final report, the extracted parasitics, the
+GDS and the hand-off views in ``build/eco/<name>``. The stage fails if a
+cell was added, removed, moved, flipped or resized. ``scripts/gds_xor.py``
+then lists the GDS layers that differ from the release's and fails if one
+is neither a metal nor a via layer. The ECO's sign-off configuration
+(``signoff/eco_<name>.toml``) compares its DEF with the release's by
+``[frozen]`` with ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
+No tool computes the mapping of a changed cone onto spares: the change
+script names the spares it takes (``eco::take_spare``) and the connections
+it makes (``eco::connect``), and the equivalence check with the new
+netlist judges it.
+
 Final revision: key cache
 -------------------------
 

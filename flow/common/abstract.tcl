@@ -5,10 +5,12 @@ set level $::env(DESIGN_NAME)
 set views [file normalize $::env(WORK_HOME)/blocks]
 file mkdir $views
 
-# Take the routed design once it is newer than the placement, else the placed one
+# Take the routed design once it is newer than the placement, else the placed
+# one. An ECO's folder holds the routed design alone.
 set stage 3_place
 set final $::env(RESULTS_DIR)/6_final.odb
-if { [file exists $final] && [file mtime $final] >= [file mtime $::env(RESULTS_DIR)/3_place.odb] } {
+set placed $::env(RESULTS_DIR)/3_place.odb
+if { [file exists $final] && (![file exists $placed] || [file mtime $final] >= [file mtime $placed]) } {
   set stage 6_final
 }
 

@@ -20,12 +20,19 @@ proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# An output read by a cell outside the spare's own cluster or by a port
 proc output_read { inst } {
+  regexp {^(spare_c\d+_)} [$inst getName] -> cluster
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
       set net [$iterm getNet]
-      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      if { [llength [$net getBTerms]] > 0 } {
         return 1
+      }
+      foreach load [$net getITerms] {
+        if { $load ne $iterm && ![string match "$cluster*" [[$load getInst] getName]] } {
+          return 1
+        }
       }
     }
   }

@@ -33,7 +33,10 @@ proc eco::output_net { inst } {
     if { [$iterm isOutputSignal] } {
       if { [$iterm getNet] eq "NULL" } {
         set net [odb::dbNet_create $block "eco_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]"]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm connect $net
+        $inst setDoNotTouch $held
         eco::note "net [$net getName] created on [$inst getName]/[[$iterm getMTerm] getName]"
       }
       return [$iterm getNet]
@@ -42,7 +45,9 @@ proc eco::output_net { inst } {
   utl::error FLW 40 "ECO: [$inst getName] has no output pin."
 }
 
-# Connect an instance pin to a net, leaving its former net
+# Connect an instance pin to a net, leaving its former net. Spare cells,
+# revision ties and their nets are held (dont_touch) against repair; the
+# hold is lifted for the edit alone and set again after it.
 proc eco::connect { inst pin net } {
   set iterm [$inst findITerm $pin]
   if { $iterm eq "NULL" } {
@@ -52,12 +57,22 @@ proc eco::connect { inst pin net } {
   if { $old eq $net } {
     return
   }
+  set held {}
+  foreach object [list $inst $old $net] {
+    if { $object ne "NULL" && [$object isDoNotTouch] } {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
   eco::touch $old
   if { $old ne "NULL" } {
     $iterm disconnect
   }
   $iterm connect $net
   eco::touch $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
   eco::note "[$inst getName]/$pin: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
 }
 
