@@ -20,12 +20,16 @@ SIM_TB ?= tb
 xcheck_sources = $(patsubst rtl/%,$(SIM_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))) \
   $(addprefix $(SIM_TB)/,models/ICGx1_ASAP7_75t_R.sv xcheck_models/fakeram_256x64.sv xcheck_models/fakeram_256x128.sv xcheck_tb.sv)
 
+# The kit's models of the cells that the RTL instantiates beside the clock
+# gate: the revision field's tie cells
+XCHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(SIM_BUILD)/xcheck
 	@echo "xcheck: gbe_top from an unknown start, RTL from $(SIM_RTL)/, log in $(SIM_BUILD)/xcheck/run.log"
 	@start=$$(date +%s); \
-	{ poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) --top xcheck_tb $(xcheck_sources); \
+	{ poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) --top xcheck_tb $(xcheck_sources) -v $(XCHECK_CELL_MODELS); \
 	  echo $$? > $(SIM_BUILD)/xcheck/status; } 2>&1 | tee $(SIM_BUILD)/xcheck/run.log | grep --line-buffered -v 'warning'; \
 	$(call sim_verdict,xcheck,$(SIM_BUILD)/xcheck/status,$(SIM_BUILD)/xcheck/run.log,^xcheck PASS)
 
