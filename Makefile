@@ -181,3 +181,14 @@ targets-final:
 flat-timing-final:
 	FLAT_TOP_DIR=build/signoff/gbe_top_final FLAT_OUT=build/flat_timing_final scripts/flat_timing.sh
 own-checks-final: scan-check-final xcheck-final targets-final flat-timing-final abstracts-final
+
+# Pictures of the spare clusters of each routed level
+SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x*.lef) \
+  build/gbe_top/blocks/trie_bank.lef build/gbe_top/blocks/aggregator.lef
+.PHONY: spare-images
+spare-images:
+	for level in trie_bank aggregator gbe_top; do \
+	  python3 scripts/draw_spares.py build/$$level/final/$$level.def doc/images/$${level}_spares.png $(addprefix --lef ,$(SPARE_LEFS)) || exit 1; \
+	done
+	python3 scripts/draw_spares.py build/final/gbe_top/final/gbe_top.def doc/images/gbe_top_final_spares.png $(addprefix --lef ,$(SPARE_LEFS))
