@@ -114,4 +114,4 @@ doc/images/gbe_top_final_small.png: doc/images/gbe_top_final_route.png
 # Spare cells of the routed final top
 .PHONY: spares-final
 spares-final:
-	$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/spare_report.tcl RUN_LOG_NAME_STEM=6_spares)
+	$(call orfs_final,NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/spare_report.tcl RUN_LOG_NAME_STEM=6_spares SPARE_REACH_UM=$(SPARE_REACH_gbe_top))

@@ -167,7 +167,11 @@ doc/images/gbe_top_route.png: FORCE
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEFS="$(wildcard build/gbe_top/blocks/*.lef)" \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/gbe_top/draw_route.tcl
 
-# Spare cells of each routed level: clusters, share and reach (spares.rpt)
-$(foreach level,$(LAYOUT_LEVELS),$(eval spares-$(level): ; $$(call orfs,$(level),NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/spare_report.tcl RUN_LOG_NAME_STEM=6_spares)))
+# Spare cells of each routed level: clusters, share and reach (spares.rpt),
+# the reach held to the specification's aim (section Spare cells), in um
+SPARE_REACH_trie_bank := 40
+SPARE_REACH_aggregator := 60
+SPARE_REACH_gbe_top := 120
+$(foreach level,$(LAYOUT_LEVELS),$(eval spares-$(level): ; $$(call orfs,$(level),NUM_CORES=4 run RUN_SCRIPT=$(FLOW_DIR)/common/spare_report.tcl RUN_LOG_NAME_STEM=6_spares SPARE_REACH_UM=$(SPARE_REACH_$(level)))))
 .PHONY: spares $(addprefix spares-,$(LAYOUT_LEVELS))
 spares: $(addprefix spares-,$(LAYOUT_LEVELS))
