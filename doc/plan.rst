@@ -706,17 +706,19 @@ Level         SRAM    Port       Grid   Clusters       Spare cells   Reach aim
 ============  ======  =========  =====  =============  ============  ==========
 trie_bank     4       3          8      15             285           40 um
 aggregator    8       3          8      19             361           60 um
-gbe_top       0       4          10     14             266           100 um
-final top     0       4          12     16             304           100 um
+gbe_top       0       4          10     14             266           120 um
+final top     0       4          12     16             304           120 um
 ============  ======  =========  =====  =============  ============  ==========
 
 Spares take between 1% and 2% of each level's placed cells. The reach of a
 level is the largest distance, in x plus y, from any of its registers to
-the nearest spare register that is still free; the plan aims at the figures
-above, about half the level's shorter side. ``make spares-<level>`` and
-``make spares-final`` report the clusters, the share and the reach of each
-routed level (``spares.rpt`` in its reports) and fail when the share leaves
-1% to 2%, when a cluster lacks a cell or when a spare is not held. Their
+the nearest spare register that is still free, and it is at most the aim
+above. At the top the grid is coarse, since most of the die is taken by the
+partitions, whose own spares serve their own logic. ``make spares-<level>``
+and ``make spares-final`` report the clusters, the share and the reach of
+each routed level (``spares.rpt`` in its reports) and fail when the share
+leaves 1% to 2%, when the reach exceeds the aim, when a cluster lacks a
+cell or when a spare is not held. Their
 figures for release 1.2 stand in the run record ``spares-1``.
 
 Revision field

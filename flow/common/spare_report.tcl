@@ -5,8 +5,9 @@
 # spares.rpt into the level's reports. The reach is the largest distance,
 # in x plus y, from any register of the level to the nearest spare register
 # that is still free (its output unread). Exit 1 when the spares are under
-# 1% or over 2% of the placed cells, when a cluster lacks a cell, or when a
-# spare cell is not held against repair.
+# 1% or over 2% of the placed cells, when the reach exceeds SPARE_REACH_UM
+# (the specification's aim for the level), when a cluster lacks a cell, or
+# when a spare cell is not held against repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "6_final"}]
@@ -101,7 +102,11 @@ dict for {cluster members} $clusters {
   }
 }
 set share [expr {$placed > 0 ? 100.0 * $spare_count / $placed : 0.0}]
+set reach_aim $::env(SPARE_REACH_UM)
 set ok [expr {$share >= 1.0 && $share <= 2.0 && [llength $incomplete] == 0 && [llength $unheld] == 0 && [llength $free_registers] > 0 && $reach ne "Inf"}]
+if { $ok && double($reach) / $dbu > $reach_aim } {
+  set ok 0
+}
 
 set report [open $::env(REPORTS_DIR)/spares.rpt w]
 foreach channel [list stdout $report] {
@@ -111,8 +116,8 @@ foreach channel [list stdout $report] {
   puts $channel [format "free registers     %d" [llength $free_registers]]
   puts $channel [format "spare cells in use %d %s" [llength $used] [lrange $used 0 9]]
   if { [llength $registers] > 0 && $reach ne "Inf" } {
-    puts $channel [format "reach              %.1f um, from %s; mean %.1f um over %d registers" \
-      [expr {double($reach) / $dbu}] $reach_from [expr {$total / [llength $registers] / $dbu}] [llength $registers]]
+    puts $channel [format "reach              %.1f um (aim at most %s um), from %s; mean %.1f um over %d registers" \
+      [expr {double($reach) / $dbu}] $reach_aim $reach_from [expr {$total / [llength $registers] / $dbu}] [llength $registers]]
   } else {
     puts $channel "reach              none: no free spare register"
   }

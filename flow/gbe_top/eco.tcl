@@ -8,13 +8,15 @@ report_scenes before $scenes
 remove_fillers
 global_route -start_incremental
 
-# Repair hold in every mode and corner, keeping setup in all of them. The
-# make rule may add options of the router's own in ECO_REPAIR_ARGS.
+# Repair hold in every mode and corner, keeping setup in all of them above
+# the flow's setup aim, which hold cells on out_ready had cut from 158.5 ps
+# to 130.2 ps at SS in the ECO's own timing. The make rule may add options
+# of the router's own in ECO_REPAIR_ARGS.
 set repair_args {}
 if { [env_var_exists_and_non_empty ECO_REPAIR_ARGS] } {
   set repair_args $::env(ECO_REPAIR_ARGS)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_args
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$repair_args
 
 # Mend slew with 7% of the limit in hand, so that every pin stays at least
 # 20 ps under the 320 ps that the scan flops' D pins allow at SS

@@ -8,11 +8,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R} -root_buf BUFx12_ASAP7_75t_R -max_skew 25 -max_slew 35
 export CONSTRAINTS_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 
-# Repair, in ps. Setup repair aims at release 1.0's slack at SS, which later
-# layouts keep within 10 ps. At 10 ps it had stopped at +52 ps at sign-off,
-# with delay cells for hold on the out_ready paths.
+# Repair, in ps. Setup repair aims near release 1.1.1's slack at SS
+# (+161.6 ps), which later layouts keep within 10 ps. At 10 ps it had stopped
+# at +52 ps at sign-off, with delay cells for hold on the out_ready paths.
+# Aimed at release 1.0's 80 ps, the layout with spares stopped at +134.9 ps
+# at sign-off, on out_ready into u_output behind two hold delay cells.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 80
+export SETUP_SLACK_MARGIN = 160
 
 # Routing, with no antenna repair because the kit has no antenna rules
 export FASTROUTE_TCL = $(FLOW_DIR)/gbe_top/fastroute.tcl
