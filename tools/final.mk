@@ -43,7 +43,10 @@ grt-final: cts-final
 route-final: cts-final
 	$(final_inputs) && $(call orfs_final,route) && $(call final_report,5_route)
 # The ECO steps repeat those of eco-gbe_top in layout.mk, whose text the
-# layout restart hashes; change both alike.
+# layout restart hashes; change both alike. The final top adds a setup
+# recovery after its hold ECO (flow/gbe_top_final/eco_setup.tcl): a delay
+# cell that hold no longer needed stood on its worst out_ready path, which
+# signed off 9.3 ps short of its setup bar with it.
 final_extract = $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=5_4_eco_def_$(1) DEF_STAGE=$(1)) && \
   $(call orfs_final,run OPENROAD_EXE=openroad RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$(1) ECO_STAGE=$(1))
 eco-final: route-final
@@ -53,6 +56,9 @@ eco-final: route-final
 	  $(call final_extract,5_route_pre_eco) && \
 	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_STEP=shift ECO_STAGE=5_route_pre_eco \
 	    ECO_HOLD_MARGIN=15 ECO_REPAIR_ARGS=-hold_missed_only) && \
+	  $(call final_extract,5_route) && \
+	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top_final/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup ECO_STAGE=5_route \
+	    ECO_HOLD_MARGIN=15 ECO_HOLD_GUARD=5) && \
 	  $(call final_extract,5_route) && \
 	  $(call orfs_final,run RUN_SCRIPT=$(FLOW_DIR)/gbe_top/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_STAGE=5_route) && \
 	  touch $(final_results)/5_4_eco_shift.done && $(call final_report,5_route); }
