@@ -719,7 +719,7 @@ and ``make spares-final`` report the clusters, the share and the reach of
 each routed level (``spares.rpt`` in its reports) and fail when the share
 leaves 1% to 2%, when the reach exceeds the aim, when a cluster lacks a
 cell or when a spare is not held. Their
-figures for release 1.2 stand in the run record ``spares-1``.
+figures for the layouts with spares stand in the run record ``spares-1``.
 
 Revision field
 ~~~~~~~~~~~~~~

@@ -30,19 +30,19 @@ gbe_top,timed_endpoints,20490
 gbe_top,wire_length_um,474643
 gbe_top_final,bench_row_rate_pct,99.95
 gbe_top_final,bench_sustained_end_ns,6422
-gbe_top_final,cell_area_um2,4007.23
+gbe_top_final,cell_area_um2,4057.44
 gbe_top_final,core_area_um2,124297
 gbe_top_final,die_area_um2,127375
 gbe_top_final,excepted_endpoints,472
 gbe_top_final,exceptions,14
-gbe_top_final,hold_slack_ns,0.015301
+gbe_top_final,hold_slack_ns,0.015131
 gbe_top_final,max_delays_ns,1.25
 gbe_top_final,period_ns,1.25
-gbe_top_final,power_mw,127.411
-gbe_top_final,setup_slack_ns,0.117505
-gbe_top_final,synth_cells,15751
+gbe_top_final,power_mw,127.479
+gbe_top_final,setup_slack_ns,0.121906
+gbe_top_final,synth_cells,15756
 gbe_top_final,timed_endpoints,29942
-gbe_top_final,wire_length_um,635499
+gbe_top_final,wire_length_um,640087
 trie_bank,bench_row_rate_pct,99.95
 trie_bank,bench_sustained_end_ns,6418
 trie_bank,cell_area_um2,2617.07

@@ -315,3 +315,21 @@ this folder.
      - 0
      - 0 on the drawn windows, tops drawn twice
      - 101,254 cells over all base levels, 108,386 final
+   * - spares-1
+     - all four levels, both revisions
+     - whole sign-off with --record in the working tree of every level laid out with spare clusters and the revision tie cells
+     - +388.4, +244.1, +162.7, +121.9
+     - 0
+     - +9.4, +8.2, +15.1, +15.1
+     - 0
+     - 0 on the drawn windows of every level
+     - 103,787 cells over all base levels, 110,849 final, spares included
+   * - eco-rehearsal-1
+     - gbe_top, both revisions
+     - metal-only ECO of the revision field on the working tree's routed tops; frozen, equiv, rtl, timing, lvs and drc with --only
+     - +162.7, +121.9
+     - 0
+     - +15.1, +15.1
+     - 0
+     - base: 0 on the drawn windows; final: not run, stopped after 18 of 264 windows
+     - 0 cells changed; 2 and 4 nets rerouted; only metal and via layers differ
