@@ -102,7 +102,7 @@ signoff: layouts final-layouts reference
 	done; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-final || status=1; \
 	exit $$status
-own-checks: scan-check xcheck formal targets flat-timing abstracts
+own-checks: scan-check xcheck reset-order reset-order-fault formal targets flat-timing abstracts
 
 # Each level's LEF keeps its size, origin and pins, supply pins included:
 # the base levels against release 1.0 (make reference), the final top
@@ -180,7 +180,7 @@ targets-final:
 	python3 scripts/check_targets.py --revision final
 flat-timing-final:
 	FLAT_TOP_DIR=build/signoff/gbe_top_final FLAT_OUT=build/flat_timing_final scripts/flat_timing.sh
-own-checks-final: scan-check-final xcheck-final targets-final flat-timing-final abstracts-final
+own-checks-final: scan-check-final xcheck-final reset-order-final targets-final flat-timing-final abstracts-final
 
 # Pictures of the spare clusters of each routed level
 SPARE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -90,6 +90,9 @@ set_false_path -hold -from $held_fields -to [get_clocks clk]
 # Acknowledge toggle and core reset flag cross into two-flop synchronizers.
 # The bound keeps the toggle within one core period of the read data that it
 # qualifies, far inside the csr_clk period in which the front end samples it.
+# The core clears the toggle five core cycles after it raises the flag, so
+# under this bound the flag reaches its synchronizer at least four periods
+# ahead of the cleared toggle, less the skew of the two launch registers.
 set front_syncs [get_pins {u_csr_front.u_acknowledge_sync.first_stage*/D u_csr_front.u_core_reset_sync.first_stage*/D}]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $front_syncs
 set_false_path -hold -from [get_clocks clk] -to $front_syncs

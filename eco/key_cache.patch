@@ -10,8 +10,8 @@ the run list of the final revision. The Makefile applies it with patch -p1
 to a copy of rtl, tb, model, designs and design.json.
 
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 13:07:31.115952238 +0000
-+++ b/design.json	2026-12-25 13:07:31.126610552 +0000
+--- a/design.json	2026-12-27 04:10:48.844494621 +0000
++++ b/design.json	2026-12-27 04:10:48.859208151 +0000
 @@ -22,6 +22,7 @@
      "rtl/top_csr_counter.sv",
      "rtl/top_csr_front.sv",
@@ -52,8 +52,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
---- a/rtl/gbe_pkg.sv	2026-12-25 13:07:31.113492445 +0000
-+++ b/rtl/gbe_pkg.sv	2026-12-25 13:07:31.133525224 +0000
+--- a/rtl/gbe_pkg.sv	2026-12-27 04:10:48.841006918 +0000
++++ b/rtl/gbe_pkg.sv	2026-12-27 04:10:48.859502213 +0000
 @@ -34,6 +34,12 @@
    localparam int AGG_IN_DEPTH = 12;
    localparam int OUT_STAGE_DEPTH = 6;
@@ -79,8 +79,8 @@ diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
    // Query phases
    localparam logic [2:0] PHASE_INIT = 3'd0;
 diff -ruN a/rtl/gbe_top.sv b/rtl/gbe_top.sv
---- a/rtl/gbe_top.sv	2026-12-25 13:07:31.113555284 +0000
-+++ b/rtl/gbe_top.sv	2026-12-25 13:07:31.133922405 +0000
+--- a/rtl/gbe_top.sv	2026-12-27 04:10:48.841082921 +0000
++++ b/rtl/gbe_top.sv	2026-12-27 04:10:48.859804300 +0000
 @@ -69,6 +69,30 @@
    logic [1:0]          ret_reason [BANKS];
    logic [2:0]          ret_level [BANKS];
@@ -190,8 +190,8 @@ diff -ruN a/rtl/gbe_top.sv b/rtl/gbe_top.sv
  
    // Pass stream, stage 1 south and stage 2 north
 diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
---- a/rtl/top_csr_core.sv	2026-12-25 13:07:31.113991577 +0000
-+++ b/rtl/top_csr_core.sv	2026-12-25 13:07:31.134281638 +0000
+--- a/rtl/top_csr_core.sv	2026-12-27 04:10:48.841725065 +0000
++++ b/rtl/top_csr_core.sv	2026-12-27 04:10:48.860122506 +0000
 @@ -20,7 +20,10 @@
    input  logic        spill_event,
    input  logic        result_event,
@@ -203,8 +203,8 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
 +  output logic        cache_flush
  );
  
-   logic        request_sync;
-@@ -32,6 +35,8 @@
+   localparam int ACK_CLEAR_DELAY = 4;
+@@ -36,6 +39,8 @@
    logic [31:0] spills;
    logic [31:0] groups;
    logic [31:0] queries;
@@ -213,7 +213,7 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
    logic [31:0] read_value;
    logic [7:0]  revision_low;
    logic [7:0]  revision_high;
-@@ -80,6 +85,22 @@
+@@ -95,6 +100,22 @@
      end
    end
  
@@ -236,7 +236,7 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
    // Event counters, write to clear
    top_csr_counter u_rows (
      .clk   (clk),
-@@ -113,6 +134,14 @@
+@@ -128,6 +149,14 @@
      .value (queries)
    );
  
@@ -251,7 +251,7 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
    // Revision field of CONFIG. Each bit has a tie cell of each value side by
    // side, and the one that REVISION names drives the read select, so that a
    // later revision is set by a change of metal and vias alone
-@@ -137,6 +166,8 @@
+@@ -152,6 +181,8 @@
        REG_GROUPS: read_value = groups;
        REG_QUERIES: read_value = queries;
        REG_CONFIG: read_value = {16'd0, revision, 8'(COMBINE_DEPTH)};
@@ -261,8 +261,8 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
      endcase
    end
 diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
---- a/rtl/top_ingress.sv	2026-12-25 13:07:31.114135444 +0000
-+++ b/rtl/top_ingress.sv	2026-12-25 13:07:31.134550769 +0000
+--- a/rtl/top_ingress.sv	2026-12-27 04:10:48.841942594 +0000
++++ b/rtl/top_ingress.sv	2026-12-27 04:10:48.860387794 +0000
 @@ -17,12 +17,22 @@
    output logic [KEY_W-1:0]     bank_key,
    output logic [LEN_W-1:0]     bank_length,
@@ -299,9 +299,9 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
    logic                  dispatch;
 +  logic                  bank_dispatch;
    logic [FILL_W:0]       pending;
+   logic [FILL_W:0]       held_next;
    logic                  last_now;
-   logic [CREDIT_W-1:0]   credit [BANKS];
-@@ -73,7 +85,10 @@
+@@ -74,7 +86,10 @@
      bank_select[bank] = 1'b1;
    end
  
@@ -313,7 +313,7 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
  
    // Buffer rows ahead of dispatch
    flop_fifo #(
-@@ -91,24 +106,32 @@
+@@ -92,24 +107,32 @@
      .count     (count)
    );
  
@@ -352,7 +352,7 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
    // Count credits per bank
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -121,7 +144,7 @@
+@@ -122,7 +145,7 @@
    for (genvar index = 0; index < BANKS; index++) begin : g_credit
      logic sent;
  
@@ -363,7 +363,7 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
      always_ff @(posedge clk) begin
 diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 --- a/rtl/top_key_cache.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top_key_cache.sv	2026-12-25 13:07:31.134737678 +0000
++++ b/rtl/top_key_cache.sv	2026-12-27 04:10:48.860574334 +0000
 @@ -0,0 +1,217 @@
 +// Key cache and hit queue
 +
@@ -583,8 +583,8 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +
 +endmodule
 diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
---- a/rtl/top_merge.sv	2026-12-25 13:07:31.114186762 +0000
-+++ b/rtl/top_merge.sv	2026-12-25 13:07:31.135080413 +0000
+--- a/rtl/top_merge.sv	2026-12-27 04:10:48.842011292 +0000
++++ b/rtl/top_merge.sv	2026-12-27 04:10:48.860902940 +0000
 @@ -16,6 +16,16 @@
    input  logic [MEAS_B_W-1:0]   ret_measure_b [BANKS],
    input  logic [1:0]            ret_reason [BANKS],
@@ -766,8 +766,8 @@ diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
  
  endmodule
 diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
---- a/tb/gbe_tb.sv	2026-12-25 13:07:31.114597967 +0000
-+++ b/tb/gbe_tb.sv	2026-12-25 13:07:31.135422023 +0000
+--- a/tb/gbe_tb.sv	2026-12-27 04:10:48.842539483 +0000
++++ b/tb/gbe_tb.sv	2026-12-27 04:10:48.861234422 +0000
 @@ -108,6 +108,7 @@
    `include "gbe_tb_scoreboard.svh"
    `include "gbe_tb_drivers.svh"
@@ -839,7 +839,7 @@ diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
  
 diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 --- a/tb/gbe_tb_cache_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/gbe_tb_cache_tests.svh	2026-12-25 13:44:28.238824367 +0000
++++ b/tb/gbe_tb_cache_tests.svh	2026-12-27 04:10:48.861406605 +0000
 @@ -0,0 +1,537 @@
 +// Key cache tests
 +
@@ -1379,9 +1379,9 @@ diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 +    wait_queries(1, 20000);
 +  endtask
 diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
---- a/tb/gbe_tb_tests.svh	2026-12-25 13:07:31.114775424 +0000
-+++ b/tb/gbe_tb_tests.svh	2026-12-25 13:07:31.136219278 +0000
-@@ -1084,7 +1084,7 @@
+--- a/tb/gbe_tb_tests.svh	2026-12-27 04:10:48.843664704 +0000
++++ b/tb/gbe_tb_tests.svh	2026-12-27 04:10:48.861993025 +0000
+@@ -1185,7 +1185,7 @@
        fail("access completed across csr_rst_n");
      end
      csr_expect(REG_CTRL, 32'h1);
@@ -1390,7 +1390,7 @@ diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
      send_mixed(100, hot, 1);
      wait_rows_sent(20000);
      wait_queries(2, 20000);
-@@ -1193,7 +1193,7 @@
+@@ -1294,7 +1294,7 @@
    // Bring the completed access count to a parity
    task automatic align_parity(input int parity, input logic [15:0] address, input logic [31:0] data);
      if ((csr_done_count % 2) == parity) begin
@@ -1399,7 +1399,7 @@ diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
      end
      csr_write_reg(address, data);
    endtask
-@@ -1312,7 +1312,7 @@
+@@ -1413,7 +1413,7 @@
      csr_expect(REG_SPILLS, 32'h0);
      csr_expect(REG_GROUPS, 32'h0);
      csr_expect(REG_QUERIES, 32'h0);
@@ -1408,7 +1408,7 @@ diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
      wait_cycles(400);
      csr_expect(REG_STATUS, 32'h0000_0001);
  
-@@ -1324,7 +1324,7 @@
+@@ -1425,7 +1425,7 @@
      csr_expect(REG_CTRL, 32'h1);
      csr_write_reg(REG_CONFIG, 32'h0);
      csr_write_reg(REG_STATUS, 32'hFFFF_FFFF);

@@ -23,7 +23,11 @@ module top_csr_core
   output logic        enable_next
 );
 
+  localparam int ACK_CLEAR_DELAY = 4;
+
   logic        request_sync;
+  logic [ACK_CLEAR_DELAY-1:0] reset_age;
+  logic        acknowledge_clear;
   logic        front_reset_seen;
   logic        access;
   logic        write_access;
@@ -50,19 +54,30 @@ module top_csr_core
     .q   (front_reset_seen)
   );
 
-  // Raise the reset flag from the synchronizer output, a cycle before the
-  // acknowledge toggle clears, so that the front end never sees the cleared
-  // toggle ahead of the flag.
+  // Raise the reset flag from the synchronizer output, in the cycle in which
+  // the core enters reset.
   always_ff @(posedge clk) begin
     core_in_reset <= !flag_set_n;
   end
 
+  // The front end must see the flag before the cleared acknowledge toggle.
+  // The toggle is cleared ACK_CLEAR_DELAY + 1 cycles after the flag rises,
+  // and no access is performed until that clear has ended. Both bits cross
+  // into csr_clk with their paths bounded to one core period, so the flag
+  // arrives at least ACK_CLEAR_DELAY periods ahead, less the skew of their
+  // launch registers, in any layout that meets the bound.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[ACK_CLEAR_DELAY-2:0], core_in_reset};
+  end
+
+  assign acknowledge_clear = reset_age[ACK_CLEAR_DELAY-1];
+
   // Detect the access cycle
-  assign access = !front_reset_seen && (request_sync != acknowledge_toggle);
+  assign access = rst_n && !acknowledge_clear && !front_reset_seen && (request_sync != acknowledge_toggle);
   assign write_access = access && held_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || front_reset_seen) begin
+    if (acknowledge_clear || front_reset_seen) begin
       acknowledge_toggle <= 1'b0;
     end else if (access) begin
       acknowledge_toggle <= !acknowledge_toggle;

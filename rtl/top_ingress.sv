@@ -43,6 +43,7 @@ module top_ingress
   logic [BANKS-1:0]      has_credit;
   logic                  dispatch;
   logic [FILL_W:0]       pending;
+  logic [FILL_W:0]       held_next;
   logic                  last_now;
   logic [CREDIT_W-1:0]   credit [BANKS];
 
@@ -133,20 +134,25 @@ module top_ingress
     end
   end
 
-  // Lower row_ready while the buffer could not take both the row now being
-  // captured and one more, because the registered ready acts a cycle late.
-  // Three entries are enough to keep one row per cycle going.
+  // Rows in the buffer at the start of the next cycle
   assign pending = (FILL_W + 1)'(count) + (FILL_W + 1)'(captured_valid) - (FILL_W + 1)'(dispatch);
 
   // Take the last bit straight from the pins, so that row_ready is already
   // low in the cycle after the last row.
   assign last_now = row_valid && row_ready && row_data[LAST_BIT];
 
+  // The registered ready acts a cycle late, so it counts the row now at the
+  // pins with those already held: it stays high while the buffer, that row
+  // included, holds at most two rows, and the row of the next cycle still
+  // fits in the third entry. A dispatch stall of k cycles then lowers it for
+  // k cycles, and the buffer keeps a row for dispatch when it rises again.
+  assign held_next = pending + (FILL_W + 1)'(row_valid && row_ready);
+
   always_ff @(posedge clk) begin
     if (!ready_clear_n) begin
       row_ready <= 1'b0;
     end else begin
-      row_ready <= accepting && !last_now && !row_last && (pending <= (FILL_W + 1)'(BUFFER_DEPTH - 2));
+      row_ready <= accepting && !last_now && !row_last && (held_next <= (FILL_W + 1)'(BUFFER_DEPTH - 1));
     end
   end
 

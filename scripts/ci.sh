@@ -34,6 +34,7 @@ echo "== function: bench, coverage and mutants of the top, in the background"
 signoff run signoff/gbe_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/function" > "$function_log" 2>&1 &
 function_pid=$!
 
+step reset-order make --no-print-directory reset-order reset-order-fault
 step partition-designs-bank signoff run signoff/trie_bank.toml --only lock,design --out "$out/design-trie_bank"
 step partition-designs-aggregator signoff run signoff/aggregator.toml --only lock,design --out "$out/design-aggregator"
 step place-trie_bank make --no-print-directory ci-place

@@ -1194,6 +1194,11 @@ name = "async_ready_fall"
 patch = "tests/cases/async_ready_fall.patch"
 fails = "bench:run/test=resets"
 
+[[fault]]
+name = "ready_two_rows"
+patch = "tests/cases/ready_two_rows.patch"
+fails = "bench:run/test=rotating"
+
 # The count wrap of review case R9 needs 2^32 rows of one group, which no
 # bench run reaches, so the accumulator proof catches it
 [[fault]]

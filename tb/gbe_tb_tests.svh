@@ -24,15 +24,78 @@
     end
   endfunction
 
-  // Report the row rate of the measured window
-  task automatic report_row_rate();
+  // Report the row rate of the measured window against a bar in percent
+  task automatic report_row_rate(input string name = "row_rate_pct", input real bar = 99.0);
     real rate;
     rate = 100.0 * real'(rate_rows) / real'(rate_last - rate_first + 1);
     $display("Measured %0d rows in %0d cycles", rate_rows, rate_last - rate_first + 1);
-    $display("FIGURE row_rate_pct %0.2f", rate);
-    if (rate < 99.0) begin
-      fail($sformatf("row rate %0.2f%% is below 99%%", rate));
+    $display("FIGURE %s %0.2f", name, rate);
+    if (rate < bar) begin
+      fail($sformatf("%s %0.2f%% is below %0.1f%%", name, rate, bar));
     end
+  endtask
+
+  // Keys sent since the run began, so that a new key is one never sent before
+  bit sent_keys [logic [LEN_W+KEY_W-1:0]];
+
+  function automatic logic [KEY_W-1:0] fresh_key(input int bank, input logic [LEN_W-1:0] length);
+    logic [KEY_W-1:0] key;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      key = (bank < 0) ? random_key(length) : bank_key(BANK_W'(bank), length);
+      if (!sent_keys.exists({length, key})) begin
+        sent_keys[{length, key}] = 1;
+        return key;
+      end
+    end
+    fail($sformatf("stimulus: no new key of length %0d for bank %0d", length, bank));
+    return key;
+  endfunction
+
+  // One query in blocks of 65 rows, sent with row_valid high throughout: 16
+  // hot keys of lengths 1 to 8, all of bank hot_bank, in turn (rotating set)
+  // or at random, and as every 65th row a key never sent before, of bank
+  // new_bank or, with new_bank -1, of any bank. Returns the row rate in
+  // percent from the first to the last transfer.
+  task automatic run_bank_query(input int hot_bank, input int new_bank, input bit rotating, input int blocks,
+                                output real rate);
+    logic [KEY_W-1:0] hot_key [$];
+    logic [LEN_W-1:0] hot_length [$];
+    logic [LEN_W-1:0] length;
+    int next_hot;
+    int total;
+    int sent;
+    int done_before;
+
+    for (int i = 0; i < COMBINE_DEPTH; i++) begin
+      length = LEN_W'(i % 8 + 1);
+      hot_length.push_back(length);
+      hot_key.push_back(fresh_key(hot_bank, length));
+    end
+    total = blocks * 65;
+    sent = 0;
+    next_hot = 0;
+    done_before = queries_done;
+    rate_rows = 0;
+    rate_on = 1;
+    for (int block = 0; block < blocks; block++) begin
+      for (int position = 0; position < 65; position++) begin
+        sent++;
+        if (position == 64) begin
+          length = LEN_W'($urandom_range(8, 1));
+          send_row(random_row(fresh_key(new_bank, length), length, sent == total));
+        end else begin
+          int pick;
+          pick = rotating ? next_hot : int'($urandom_range(COMBINE_DEPTH - 1));
+          next_hot = (next_hot + 1) % COMBINE_DEPTH;
+          send_row(random_row(hot_key[pick], hot_length[pick], sent == total));
+        end
+      end
+    end
+    wait_rows_sent(total * 2);
+    rate_on = 0;
+    wait_queries(done_before + 1, 20000);
+    rate = 100.0 * real'(rate_rows) / real'(rate_last - rate_first + 1);
+    $display("Measured %0d rows in %0d cycles", rate_rows, rate_last - rate_first + 1);
   endtask
 
   // Send a hot set with one new key in every 65 rows, picked at random (mode 0), in turn (1) or alone (2)
@@ -71,6 +134,8 @@
     end
   endtask
 
+  localparam int HOT_BANK_SEED = 3;
+
   // Sustained workload
   task automatic test_workload(input bit rotating);
     int blocks;
@@ -85,7 +150,22 @@
     rate_on = 0;
     wait_queries(1, 20000);
     report_row_rate();
-    if (!rotating) begin
+    if (rotating) begin
+      real rate;
+      // A hot set of one bank in turn, new keys of any bank: a stall of that
+      // bank may cost the row port no more cycles than it costs the dispatch
+      int seed;
+      // Fix the draw, so that every run sends the same rows
+      seed = HOT_BANK_SEED;
+      void'($value$plusargs("hot_bank_seed=%d", seed));
+      void'($urandom(seed));
+      $display("Sending 12025 rows, hot set of %0d in bank 0 in rotating order, draw %0d", COMBINE_DEPTH, seed);
+      run_bank_query(0, -1, 1, 185, rate);
+      $display("FIGURE hot_bank_rate_pct %0.2f", rate);
+      if (rate < 99.0) begin
+        fail($sformatf("row rate with a hot set of one bank %0.2f%% is below 99%%", rate));
+      end
+    end else begin
       // Mark the end of the sustained query, which bounds the power window
       $display("FIGURE sustained_end_ns %0d", longint'($realtime));
       stress_banks(2);
@@ -104,6 +184,27 @@
     rate_on = 0;
     wait_queries(1, 20000);
     report_row_rate();
+    one_bank_rates();
+  endtask
+
+  // Every row in one bank, new keys included. Each new key's insertion takes
+  // one cycle of the bank's single-port level SRAMs from the rows, so one new
+  // key in 65 rows allows at most 65 rows in 66 cycles (98.5%); the interface
+  // states at least ONE_BANK_BAR percent for this load.
+  localparam real ONE_BANK_BAR = 98.0;
+
+  task automatic one_bank_rates();
+    real rate;
+    for (int order = 0; order < 2; order++) begin
+      string name;
+      name = (order == 0) ? "one_bank_random_rate_pct" : "one_bank_rotating_rate_pct";
+      $display("Sending 6500 rows of bank 1, hot set of %0d, %s", COMBINE_DEPTH, name);
+      run_bank_query(1, 1, bit'(order), 100, rate);
+      $display("FIGURE %s %0.2f", name, rate);
+      if (rate < ONE_BANK_BAR) begin
+        fail($sformatf("%s %0.2f%% is below %0.1f%%", name, rate, ONE_BANK_BAR));
+      end
+    end
   endtask
 
   // Combining buffer order
