@@ -108,6 +108,9 @@ scan-check-final:
 	@$(MAKE) --no-print-directory scan-check-gbe_top SIM_BUILD=$(FINAL_SIM_BUILD) SCAN_NETLIST_gbe_top=$(FINAL_SCAN_NETLIST)
 xcheck-final: build/final/design.json
 	@$(MAKE) --no-print-directory xcheck SIM_BUILD=$(FINAL_SIM_BUILD) SIM_DESIGN=build/final/design.json SIM_TB=build/final/src/tb
+.PHONY: reset-order-final
+reset-order-final: build/final/design.json
+	@$(MAKE) --no-print-directory reset-order SIM_BUILD=$(FINAL_SIM_BUILD) SIM_DESIGN=build/final/design.json SIM_TB=build/final/src/tb
 
 # Draw the routed final top's M7 wires with the open GUI
 doc/images/gbe_top_final_route.png: FORCE

@@ -86,3 +86,31 @@ $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
 
 .PHONY: scan-check
 scan-check: $(addprefix scan-check-,$(SCAN_LEVELS))
+
+# Reset flag order at the register port, on the RTL with the flag's crossing
+# delayed past its bound, and once more with the acknowledge toggle cleared a
+# cycle after the flag, where it must fail
+reset_order_sources = $(patsubst rtl/%,$(SIM_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_DESIGN))) \
+  $(addprefix $(SIM_TB)/,models/ICGx1_ASAP7_75t_R.sv xcheck_models/fakeram_256x64.sv xcheck_models/fakeram_256x128.sv reset_order_tb.sv)
+RESET_ORDER_FAULT := tests/cases/ack_clear_at_flag.patch
+
+.PHONY: reset-order reset-order-fault
+reset-order:
+	@mkdir -p $(SIM_BUILD)/reset_order
+	@echo "reset-order: gbe_top RTL from $(SIM_RTL)/, log in $(SIM_BUILD)/reset_order/run.log"
+	@start=$$(date +%s); \
+	{ poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) --top reset_order_tb $(reset_order_sources) -v $(XCHECK_CELL_MODELS); \
+	  echo $$? > $(SIM_BUILD)/reset_order/status; } 2>&1 | tee $(SIM_BUILD)/reset_order/run.log | grep --line-buffered -v 'warning'; \
+	$(call sim_verdict,reset-order,$(SIM_BUILD)/reset_order/status,$(SIM_BUILD)/reset_order/run.log,^reset_order PASS)
+reset-order-fault:
+	@rm -rf $(SIM_BUILD)/reset_order_fault && mkdir -p $(SIM_BUILD)/reset_order_fault
+	@cp -r rtl $(SIM_BUILD)/reset_order_fault/
+	@patch -s -d $(SIM_BUILD)/reset_order_fault -p1 < $(RESET_ORDER_FAULT)
+	@echo "reset-order-fault: $(RESET_ORDER_FAULT) applied, the check must fail"
+	@if $(MAKE) --no-print-directory reset-order SIM_RTL=$(SIM_BUILD)/reset_order_fault/rtl SIM_BUILD=$(SIM_BUILD)/reset_order_fault > $(SIM_BUILD)/reset_order_fault/make.log 2>&1; then \
+	  echo "reset-order-fault: FAIL (the check passed on the faulty RTL)"; exit 1; \
+	elif grep -q '^reset_order FAIL: [0-9]* of' $(SIM_BUILD)/reset_order_fault/reset_order/run.log; then \
+	  grep '^reset_order FAIL' $(SIM_BUILD)/reset_order_fault/reset_order/run.log; echo "reset-order-fault: PASS (the check failed as it must)"; \
+	else \
+	  tail -5 $(SIM_BUILD)/reset_order_fault/make.log; echo "reset-order-fault: FAIL (the run did not reach its verdict)"; exit 1; \
+	fi
