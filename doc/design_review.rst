@@ -113,8 +113,8 @@ Second review
    * - S3
      - A write during a core reset, or in the first cycles after it, is acknowledged and dropped.
      - high
-     - ``csr_ack`` stays low while the core is in reset and until its release is seen on ``csr_clk``. The waiting access is then performed once.
-     - Runs resets and csr_resets (access in the first cycle after each reset). Planted fault ack_in_core_reset fails run csr_resets.
+     - An access that the core has not performed when it enters reset waits, with ``csr_ack`` low, until the core's release is seen on ``csr_clk``, and is then performed once. The core clears its acknowledge toggle five cycles after its reset flag, so the front end sees the flag first. A ``csr_ack`` that is already high stays high until the host drops ``csr_req``.
+     - Runs resets and csr_resets (access in the first cycle after each reset). Planted fault ack_in_core_reset fails run csr_resets. ``make reset-order`` delays the flag's crossing past the toggle's, and fails with the toggle cleared a cycle after the flag (``tests/cases/ack_clear_at_flag.patch``).
    * - S4
      - ``row_ready`` falls asynchronously with ``rst_n``, less than the neighbour's 560 ps before an edge.
      - medium

@@ -79,14 +79,15 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.25 ns) enters at the middle of the west face and ``csr_clk``
-(20 ns, asynchronous) at the north face. In shift mode both run at 10 ns
-from the tester, with ``scan_en`` high. Hold ``test_mode`` low in functional
-use: it makes both resets bypass their synchronizers.
+(20 ns or slower, asynchronous) at the north face. In shift mode both run
+at 10 ns from the tester, with ``scan_en`` high. Hold ``test_mode`` low in
+functional use: it makes both resets bypass their synchronizers.
 
 ``rst_n`` and ``csr_rst_n`` may be asserted and released at any time. Each
 must stay low for its minimum length (interface document, section Resets).
-The block clears its memories for about 260 cycles after ``rst_n`` rises,
-with ``row_ready`` low.
+After ``rst_n`` rises the block clears its memories with ``row_ready`` low,
+for the number of cycles that the interface document gives in its section
+Query sequence.
 
 Power
 -----

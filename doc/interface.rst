@@ -114,10 +114,11 @@ Bits       Field
 =========  ==================================================
 
 Every spill of a query leaves before the first result of that query, and
-every result leaves before its end-of-query word. The order of results
-among themselves, and of spills among themselves, is free. Rows of a query
-are the rows accepted from the first row after the previous end of query up
-to and including the row whose last bit is set.
+every result leaves before its end-of-query word. Every word of a query
+leaves after the end-of-query word of the previous query. The order of
+results among themselves, and of spills among themselves, is free. Rows of
+a query are the rows accepted from the first row after the previous end of
+query up to and including the row whose last bit is set.
 
 Group codes
 -----------
@@ -133,15 +134,32 @@ keep the bank number independent of each level's bucket, so keys that differ
 in one chunk only still reach every bucket of that level.
 
 Each bank holds four trie levels of 256 buckets with two ways. Level *i*
-takes key chunk *i* (chunk 1 is bits 15:0). The parent at level 1 is the
-length, and at level *i* > 1 the node ``{bucket, way}`` found at level *i-1*.
-The bucket is ``level_hash(i, parent, chunk)``. A way matches when it is
-valid and holds the parent and the chunk. On no match, the row takes the
-lowest free way, and at every deeper level it takes the lowest free way of
-its bucket without a compare. A row that finds both ways taken and none
-matching is spilled with reason 0 at that level. Entries that the row wrote
-at shallower levels stay for the rest of the query. The node found or
-written at level 4, below the bank number, is the group code.
+takes key chunk *i* (chunk 1 is bits 15:0). The parent is nine bits wide.
+At level 1 it is the length, zero-extended, and at level *i* > 1 the node
+``{bucket, way}`` found at level *i-1*. The bucket is
+``level_hash(i, parent, chunk)`` of the same package::
+
+   bucket = chunk[7:0] ^ rotl8(chunk[15:8], r) ^ rotl8(parent[7:0], p) ^ (parent[8] ? c : 0)
+
+Here ``rotl8`` rotates a byte left by the given count, and r, p and c
+depend on the level:
+
+=====  ===  ===  ======
+Level  r    p    c
+=====  ===  ===  ======
+1      1    3    0x1D
+2      2    5    0x2B
+3      3    7    0x47
+4      4    1    0x8E
+=====  ===  ===  ======
+
+A way matches when it is valid and holds the parent and the chunk. On no
+match, the row takes the lowest free way, and at every deeper level it takes
+the lowest free way of its bucket without a compare. A row that finds both
+ways taken and none matching is spilled with reason 0 at that level.
+Entries that the row wrote at shallower levels stay for the rest of the
+query. The node found or written at level 4, below the bank number, is the
+group code.
 
 Accumulation
 ------------
@@ -153,29 +171,41 @@ modulo 2^64 and keeps the larger of measure B and the maximum (signed).
 Query sequence
 --------------
 
-#. After `rst_n` is released, the engine clears its memories for 256
-   cycles plus a short start-up, then raises `row_ready` if CTRL.enable is
-   set.
+#. After `rst_n` is released, the engine clears its memories. If
+   CTRL.enable is set, `row_ready` then rises at the 265th rising edge of
+   `clk` after `rst_n` rises, or at the 266th where the release meets the
+   synchronizer late.
 #. Rows are accepted until one carries the last bit. `row_ready` then stays
    low until the query has ended.
 #. Spills leave during the query. Once every row of the query has been
    processed, the results leave, then the end-of-query word.
-#. The engine clears its tries for 256 cycles and raises `row_ready` again
-   for the next query.
+#. The engine clears its tries and, if CTRL.enable is set, raises
+   `row_ready` again for the next query. With `out_ready` held high it
+   rises at the 262nd rising edge of `clk` after the edge that transfers
+   the end-of-query word.
 
 A query may be empty of rows only in the sense that its last row is its only
 row. A row with the last bit set is counted and processed like any other.
 
-A query has ended when its end-of-query word is presented at `out_valid`.
-The end-of-query word can wait in the output stage while the clear runs, so
-with `out_ready` low the first rows of the next query may be accepted before
-the previous end-of-query word is transferred.
+A query has ended when its end-of-query word has entered the output stage,
+which holds ``OUT_STAGE_DEPTH`` (6) words with its head register, so at most
+five earlier words wait ahead of it. With `out_ready` low, the words of
+several queries can wait there in order, and rows of the next query may be
+accepted before the previous end-of-query word is presented.
 
 Throughput is one row per cycle while fewer than 1 row in 64 carries a new
 key and the hot set of groups is at most 16 (``COMBINE_DEPTH``), with
-`out_ready` high. A hot set that rotates over more groups than that still
-gives correct results, at a lower rate (75% to 100% with every row missing
-the combining buffer).
+`out_ready` high. The testbench holds this to 99% of a row a cycle. A hot
+set that rotates over more groups than that still gives correct results, at
+a lower rate (75% to 100% with every row missing the combining buffer).
+
+In the base revision the full rate needs the rows spread over more than one
+bank. A bank that receives every row reads each level's single-port SRAM in
+every cycle, and the write of each new key takes one of those cycles from
+the rows. With every row in one bank and 1 new key in 65 rows the rate is
+therefore at most 65/66 (98.5%), and the base revision gives at least 98%.
+The final revision's key cache serves the hot rows without the bank and
+keeps 99% for that load.
 
 Register port
 -------------
@@ -184,11 +214,15 @@ The register port is a four-phase handshake on `csr_clk`:
 
 #. The host raises `csr_req` with `csr_write`, `csr_addr` and, for a write,
    `csr_wdata`, and holds them until it sees `csr_ack`.
-#. The engine performs the access once and raises `csr_ack` with
-   `csr_rdata` valid for a read (zero for a write).
+#. The engine performs the access once, raises `csr_ack` with `csr_rdata`
+   valid for a read (zero for a write), and holds `csr_rdata` while
+   `csr_ack` is high.
 #. The host drops `csr_req`.
 #. The engine drops `csr_ack`. The host may raise `csr_req` again in the
    cycle after it sees `csr_ack` low.
+
+`csr_clk` may have any period of 20 ns or more, at any phase to `clk`, and
+may stop between accesses, but it runs through every reset.
 
 An access to an unmapped address is acknowledged, writes nothing and reads
 zero. Every address but the seven in the table is unmapped, unaligned ones
@@ -199,7 +233,7 @@ cache). Every register is 32 bits wide and word aligned.
 Address  Name         Access  Reset     Content
 =======  ===========  ======  ========  =========================================
 0x0000   CTRL         RW      0         bit 0 enable; other bits read 0
-0x0004   STATUS       RO      0         bits 2:0 phase, bit 8 busy
+0x0004   STATUS       RO      0x0100    bits 2:0 phase, bit 8 busy
 0x0008   ROWS         RO, WC  0         rows accepted
 0x000C   SPILLS       RO, WC  0         spill words sent
 0x0010   GROUPS       RO, WC  0         result words sent
@@ -208,14 +242,15 @@ Address  Name         Access  Reset     Content
 =======  ===========  ======  ========  =========================================
 
 WC means that a write of any value clears the counter. Counters wrap at
-2^32. ROWS counts at the west edge when a row is transferred. SPILLS,
-GROUPS and QUERIES count at the east edge when a word of that kind is
-transferred.
+2^32. ROWS counts a row, and STATUS takes it as in flight, in the cycle
+after its transfer at the west edge. SPILLS, GROUPS and QUERIES count a
+word of their kind in the cycle after its transfer at the east edge.
 
 The phases in STATUS are 0 init (memory clear after reset), 1 run
 (accepting rows), 2 wait (last row taken, rows in flight), 3 flush, 4 drain
 and 5 clear. Busy is set in every phase but run, and in run while any row
-is in flight.
+is in flight. With `out_ready` low, STATUS can read clear, or a phase of a
+later query, while a query's words still wait in the output stage.
 
 CTRL.enable gates `row_ready` in the run phase. Clearing it stops the
 acceptance of rows, and the query stays open until enable is set again.
@@ -250,7 +285,8 @@ Reset          Minimum length                        Both clocks
 =============  ====================================  ===========================
 `rst_n`        the longer of 100 ns and 5 `csr_clk`  running
                periods
-`csr_rst_n`    80 ns (4 `csr_clk` periods)           running
+`csr_rst_n`    the longer of 80 ns and 4 `csr_clk`   running
+               periods
 =============  ====================================  ===========================
 
 `rst_n` alone:
@@ -262,17 +298,21 @@ Reset          Minimum length                        Both clocks
   words not yet transferred are lost, and `out_valid` falls within 4 cycles.
 * The pass stages have no reset and keep passing the filter engine's stream
   and credits.
-* `row_ready` stays low for at least 256 cycles after `rst_n` rises, while
-  the memories are cleared.
+* `row_ready` stays low after `rst_n` rises, while the memories are
+  cleared, and rises at the edge that section Query sequence gives.
 * An access on the register port that the core has not performed when it
-  enters reset waits. `csr_ack` stays low while the core is in reset and
+  enters reset waits, with `csr_ack` low while the core is in reset and
   until its release has been seen by the `csr_clk` domain. The waiting
   access is then performed once and acknowledged.
 * An access that the core performed just before it entered reset is
   acknowledged if its acknowledge reaches the `csr_clk` domain ahead of the
-  core's in-reset flag, at most 3 `csr_clk` cycles after `rst_n` falls.
-  Otherwise it waits as above and is performed again after the reset. A
-  write acknowledged before `rst_n` fell is undone by the reset.
+  core's in-reset flag. `csr_ack` then rises at the latest at the third
+  rising edge of `csr_clk` after `rst_n` falls, and the host sees it at the
+  fourth. Otherwise the access waits as above and is performed again after
+  the reset. A write acknowledged before `rst_n` fell is undone by the
+  reset.
+* A `csr_ack` that is high stays high until the host drops `csr_req`, also
+  while the core is in reset.
 
 `csr_rst_n` alone:
 
@@ -360,9 +400,11 @@ every query CACHE_HITS grows by at most the rows minus the spills minus the
 groups of its end-of-query word. When you send each row, and write
 CACHE_CTRL, only while STATUS.busy reads 0 and no row is being sent, every
 code has reached the cache before the next lookup, and the rules above give
-the exact count. A write of CACHE_CTRL made while rows are in flight can
-meet a row before or after its lookup or its fill, and then only the bound
-holds.
+the exact count. With the engine otherwise idle, a row sent 17 or more
+cycles after the row that gave its key a code is served. At full rate that
+can take longer, and only the bound holds. A write of CACHE_CTRL made while
+rows are in flight can meet a row before or after its lookup or its fill,
+and then only the bound holds too.
 
 Accesses that meet a cache event
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -292,8 +292,11 @@ drain        the aggregator pulses ``ctl_query_done``; ``ctl_drain`` is sent
 clear        every bank reports idle again; ``ctl_clear`` is sent on entry
 ===========  ==================================================================
 
-The ingress keeps a buffer of three rows, so a registered ``row_ready``
-never throttles the rate. The row with the last bit clears ``row_ready``
+The ingress keeps a buffer of three rows. Its registered ``row_ready``
+counts the row at the pins in the current cycle with the rows already held,
+and stays high while they are at most two, so a dispatch stall of k cycles
+lowers ``row_ready`` for k cycles and the buffer still holds a row for
+dispatch when it rises again. The row with the last bit clears ``row_ready``
 in the same cycle, so no row of the next query follows it. The four banks
 share one set of ``in_`` data registers, each with its own ``in_valid``.
 The wait phase counts rows accepted at the pins minus aggregator credits,
@@ -316,7 +319,11 @@ held fields cross as data qualified by them. Each domain also sends a
 synchronized in-reset flag to the other. A domain clears its own toggle
 while either domain is in reset, and the front end starts an access only
 while neither flag is set and its toggles agree, so no toggle edge can be
-made by a reset.
+made by a reset. The core clears its toggle five cycles after it raises its
+flag and performs no access until that clear has ended. Both bits cross
+with paths bounded to one core period, so the front end sees the flag at
+least four core periods before the cleared toggle, and a waiting access is
+retried after the reset rather than acknowledged with stale data.
 
 Clocks, resets and scan
 -----------------------
@@ -974,9 +981,11 @@ merge then waits for the misses. With the announcement at once and a queue
 of 8 words the RTL gave 98.04% of a row a cycle in the workload run, 98.75%
 with one hot group and 89% with a hot set in one SRAM. The queue therefore
 announces each hit six cycles after its push, through a shift register of
-one-bit flops, which is when an idle bank announces the return of a miss
-dispatched in the same cycle. The merge then sees the words in the order of
-the rows, and the three runs give 99.95%, 99.85% and 100%.
+one-bit flops, one cycle before an idle bank announces the return of a
+miss dispatched in the same cycle. The merge then sees the words nearly in
+the order of the rows, though a hit can pass the miss of the row before it,
+which the accumulators do not mind. The three runs give 99.95%, 99.85% and
+100%.
 
 The hit queue holds ``HIT_DEPTH`` = 13 words of 107 bits (code, measure A,
 measure B). Its loop, from a push to the push that the freed entry allows,
@@ -1013,8 +1022,8 @@ queue empty and the merge idle:
      - Announcement delay.
    * - 9
      - west strip
-     - ``hit_avail`` pulse, in the cycle in which an idle bank pulses
-       ``ret_avail`` for a miss dispatched in cycle 2.
+     - ``hit_avail`` pulse, one cycle before an idle bank pulses
+       ``ret_avail`` for a miss dispatched in cycle 2 (cycle 10).
    * - 10
      - spine
      - Pulse registered in the merge.
@@ -1066,6 +1075,11 @@ grant decision in cycle t, fills the cache:
    * - t+6
      - west strip
      - Lookups see the new entry.
+
+For a row transferred at the end of cycle 0 and dispatched in cycle 2 to an
+idle bank, t is 12. Its fill is therefore written at the end of cycle 17,
+16 cycles after its lookup, and the first lookup that sees it is in cycle
+18.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -551,11 +551,11 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +    end
 +  end
 +
-+  // Announce each word six cycles after its push, when a miss of the same
-+  // row would announce its bank word, so that the merge sees the words in
-+  // row order and does not fall idle at a switch from hits to misses. Pop it
-+  // on the sampled grant, so that it reaches merge stage 2 as many cycles
-+  // after the grant as a bank word does.
++  // Announce each word six cycles after its push, a cycle before an idle
++  // bank announces the word of a miss dispatched with it, so that the merge
++  // does not fall idle at a switch from hits to misses. Pop it on the
++  // sampled grant, so that it reaches merge stage 2 as many cycles after
++  // the grant as a bank word does.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      announce <= '0;
