@@ -21,8 +21,8 @@ xcheck_sources = $(patsubst rtl/%,$(SIM_RTL)/%,$(shell python3 -c 'import json, 
   $(addprefix $(SIM_TB)/,models/ICGx1_ASAP7_75t_R.sv xcheck_models/fakeram_256x64.sv xcheck_models/fakeram_256x128.sv xcheck_tb.sv)
 
 # The kit's models of the cells that the RTL instantiates beside the clock
-# gate: the revision field's tie cells
-XCHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+# gate: the revision field's tie cells and the reset synchronizers' bypass
+XCHECK_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 
 .PHONY: xcheck
 xcheck:

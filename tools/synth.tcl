@@ -49,6 +49,13 @@ if {[llength $ties] > 0} {
   set_dont_touch $ties
 }
 
+# Keep the reset synchronizers' bypass cells, so that no gate behind them
+# reads the raw reset pin
+set bypass [get_cells -quiet -hierarchical {*u_bypass *u_test_mode_n}]
+if {[llength $bypass] > 0} {
+  set_dont_touch $bypass
+}
+
 synthesize -stages $out_dir/stages
 
 # Write the reports
