@@ -333,3 +333,12 @@ this folder.
      - 0
      - base: 0 on the drawn windows; final: not run, stopped after 18 of 264 windows
      - 0 cells changed; 2 and 4 nets rerouted; only metal and via layers differ
+   * - ingress-reset-1
+     - gbe_top, both revisions; partitions signed off again, unchanged
+     - both tops laid out again with the ingress ready rule, the reset flag order and the reset synchronizer's bypass cells; whole sign-off with --record of every level (a first layout failed crossings and was laid out again)
+     - +388.4, +244.1, +168.4, +128.7
+     - 0
+     - +9.4, +8.2, +15.4, +15.2
+     - 0
+     - 0 on the drawn windows of every level
+     - 104,105 cells over all base levels, 110,913 final, spares included
