@@ -6,12 +6,12 @@ u_key_cache), the hit queue as the merge's fifth source with the hit
 arrival register, hit words joining merge stage 2 and the fill tap at its
 output, CACHE_CTRL and CACHE_HITS in the register core, revision 1 in
 CONFIG, and the testbench's cache runs (tb/gbe_tb_cache_tests.svh) with
-the run list of the final revision and the 99% bar for rows of one bank. The Makefile applies it with patch -p1
+the run list of the final revision. The Makefile applies it with patch -p1
 to a copy of rtl, tb, model, designs and design.json.
 
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-27 04:36:48.843433626 +0000
-+++ b/design.json	2026-12-27 04:36:48.846773361 +0000
+--- a/design.json	2026-12-27 07:59:44.556664909 +0000
++++ b/design.json	2026-12-27 07:59:44.568391797 +0000
 @@ -22,6 +22,7 @@
      "rtl/top_csr_counter.sv",
      "rtl/top_csr_front.sv",
@@ -52,8 +52,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
---- a/rtl/gbe_pkg.sv	2026-12-27 04:01:39.159062017 +0000
-+++ b/rtl/gbe_pkg.sv	2026-12-27 04:36:48.846981511 +0000
+--- a/rtl/gbe_pkg.sv	2026-12-27 07:59:44.553482409 +0000
++++ b/rtl/gbe_pkg.sv	2026-12-27 07:59:44.568739719 +0000
 @@ -34,6 +34,12 @@
    localparam int AGG_IN_DEPTH = 12;
    localparam int OUT_STAGE_DEPTH = 6;
@@ -79,8 +79,8 @@ diff -ruN a/rtl/gbe_pkg.sv b/rtl/gbe_pkg.sv
    // Query phases
    localparam logic [2:0] PHASE_INIT = 3'd0;
 diff -ruN a/rtl/gbe_top.sv b/rtl/gbe_top.sv
---- a/rtl/gbe_top.sv	2026-12-27 04:01:39.159062017 +0000
-+++ b/rtl/gbe_top.sv	2026-12-27 04:36:48.847245346 +0000
+--- a/rtl/gbe_top.sv	2026-12-27 07:59:44.553642189 +0000
++++ b/rtl/gbe_top.sv	2026-12-27 07:59:44.569145100 +0000
 @@ -69,6 +69,30 @@
    logic [1:0]          ret_reason [BANKS];
    logic [2:0]          ret_level [BANKS];
@@ -190,8 +190,8 @@ diff -ruN a/rtl/gbe_top.sv b/rtl/gbe_top.sv
  
    // Pass stream, stage 1 south and stage 2 north
 diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
---- a/rtl/top_csr_core.sv	2026-12-27 04:04:59.082484719 +0000
-+++ b/rtl/top_csr_core.sv	2026-12-27 04:36:48.847468274 +0000
+--- a/rtl/top_csr_core.sv	2026-12-27 07:59:44.554242304 +0000
++++ b/rtl/top_csr_core.sv	2026-12-27 07:59:44.569487933 +0000
 @@ -20,7 +20,10 @@
    input  logic        spill_event,
    input  logic        result_event,
@@ -261,8 +261,8 @@ diff -ruN a/rtl/top_csr_core.sv b/rtl/top_csr_core.sv
      endcase
    end
 diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
---- a/rtl/top_ingress.sv	2026-12-27 04:04:45.486510339 +0000
-+++ b/rtl/top_ingress.sv	2026-12-27 04:36:48.847686764 +0000
+--- a/rtl/top_ingress.sv	2026-12-27 07:59:44.554389170 +0000
++++ b/rtl/top_ingress.sv	2026-12-27 07:59:44.569825897 +0000
 @@ -17,12 +17,22 @@
    output logic [KEY_W-1:0]     bank_key,
    output logic [LEN_W-1:0]     bank_length,
@@ -363,7 +363,7 @@ diff -ruN a/rtl/top_ingress.sv b/rtl/top_ingress.sv
      always_ff @(posedge clk) begin
 diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 --- a/rtl/top_key_cache.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top_key_cache.sv	2026-12-27 04:36:48.847821317 +0000
++++ b/rtl/top_key_cache.sv	2026-12-27 07:59:44.570024580 +0000
 @@ -0,0 +1,217 @@
 +// Key cache and hit queue
 +
@@ -583,8 +583,8 @@ diff -ruN a/rtl/top_key_cache.sv b/rtl/top_key_cache.sv
 +
 +endmodule
 diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
---- a/rtl/top_merge.sv	2026-12-27 04:01:39.160213988 +0000
-+++ b/rtl/top_merge.sv	2026-12-27 04:36:48.848082496 +0000
+--- a/rtl/top_merge.sv	2026-12-27 07:59:44.554440356 +0000
++++ b/rtl/top_merge.sv	2026-12-27 07:59:44.570319954 +0000
 @@ -16,6 +16,16 @@
    input  logic [MEAS_B_W-1:0]   ret_measure_b [BANKS],
    input  logic [1:0]            ret_reason [BANKS],
@@ -766,8 +766,8 @@ diff -ruN a/rtl/top_merge.sv b/rtl/top_merge.sv
  
  endmodule
 diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
---- a/tb/gbe_tb.sv	2026-12-27 04:01:39.166401345 +0000
-+++ b/tb/gbe_tb.sv	2026-12-27 04:36:48.848316526 +0000
+--- a/tb/gbe_tb.sv	2026-12-27 07:59:44.555006187 +0000
++++ b/tb/gbe_tb.sv	2026-12-27 07:59:44.570629084 +0000
 @@ -108,6 +108,7 @@
    `include "gbe_tb_scoreboard.svh"
    `include "gbe_tb_drivers.svh"
@@ -839,7 +839,7 @@ diff -ruN a/tb/gbe_tb.sv b/tb/gbe_tb.sv
  
 diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 --- a/tb/gbe_tb_cache_tests.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/gbe_tb_cache_tests.svh	2026-12-27 04:36:48.848444616 +0000
++++ b/tb/gbe_tb_cache_tests.svh	2026-12-27 07:59:44.570837074 +0000
 @@ -0,0 +1,537 @@
 +// Key cache tests
 +
@@ -1379,25 +1379,9 @@ diff -ruN a/tb/gbe_tb_cache_tests.svh b/tb/gbe_tb_cache_tests.svh
 +    wait_queries(1, 20000);
 +  endtask
 diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
---- a/tb/gbe_tb_tests.svh	2026-12-27 04:10:45.694238963 +0000
-+++ b/tb/gbe_tb_tests.svh	2026-12-27 04:36:48.850161146 +0000
-@@ -187,11 +187,10 @@
-     one_bank_rates();
-   endtask
- 
--  // Every row in one bank, new keys included. Each new key's insertion takes
--  // one cycle of the bank's single-port level SRAMs from the rows, so one new
--  // key in 65 rows allows at most 65 rows in 66 cycles (98.5%); the interface
--  // states at least ONE_BANK_BAR percent for this load.
--  localparam real ONE_BANK_BAR = 98.0;
-+  // Every row in one bank, new keys included. The key cache serves hot rows
-+  // without the bank, which keeps its level SRAMs free for the insertions,
-+  // so this load is held to the full 99%.
-+  localparam real ONE_BANK_BAR = 99.0;
- 
-   task automatic one_bank_rates();
-     real rate;
-@@ -1185,7 +1184,7 @@
+--- a/tb/gbe_tb_tests.svh	2026-12-27 07:59:44.555198758 +0000
++++ b/tb/gbe_tb_tests.svh	2026-12-27 07:59:44.571619452 +0000
+@@ -1197,7 +1197,7 @@
        fail("access completed across csr_rst_n");
      end
      csr_expect(REG_CTRL, 32'h1);
@@ -1406,7 +1390,7 @@ diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
      send_mixed(100, hot, 1);
      wait_rows_sent(20000);
      wait_queries(2, 20000);
-@@ -1294,7 +1293,7 @@
+@@ -1306,7 +1306,7 @@
    // Bring the completed access count to a parity
    task automatic align_parity(input int parity, input logic [15:0] address, input logic [31:0] data);
      if ((csr_done_count % 2) == parity) begin
@@ -1415,7 +1399,7 @@ diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
      end
      csr_write_reg(address, data);
    endtask
-@@ -1413,7 +1412,7 @@
+@@ -1425,7 +1425,7 @@
      csr_expect(REG_SPILLS, 32'h0);
      csr_expect(REG_GROUPS, 32'h0);
      csr_expect(REG_QUERIES, 32'h0);
@@ -1424,7 +1408,7 @@ diff -ruN a/tb/gbe_tb_tests.svh b/tb/gbe_tb_tests.svh
      wait_cycles(400);
      csr_expect(REG_STATUS, 32'h0000_0001);
  
-@@ -1425,7 +1424,7 @@
+@@ -1437,7 +1437,7 @@
      csr_expect(REG_CTRL, 32'h1);
      csr_write_reg(REG_CONFIG, 32'h0);
      csr_write_reg(REG_STATUS, 32'hFFFF_FFFF);

@@ -52,11 +52,14 @@
   endfunction
 
   // One query in blocks of 65 rows, sent with row_valid high throughout: 16
-  // hot keys of lengths 1 to 8, all of bank hot_bank, in turn (rotating set)
-  // or at random, and as every 65th row a key never sent before, of bank
-  // new_bank or, with new_bank -1, of any bank. Returns the row rate in
+  // hot keys of lengths 1 to 8, all of bank hot_bank, and as every 65th row a
+  // key never sent before, of bank new_bank or, with new_bank -1, of any
+  // bank. Order 0 picks the hot key at random, order 1 takes the hot keys in
+  // turn over the hot rows, and order 2 takes them in turn over every row, so
+  // that row i carries hot key i mod 16 and each hot key recurs every 16 rows
+  // while the new key takes one slot of the turn. Returns the row rate in
   // percent from the first to the last transfer.
-  task automatic run_bank_query(input int hot_bank, input int new_bank, input bit rotating, input int blocks,
+  task automatic run_bank_query(input int hot_bank, input int new_bank, input int order, input int blocks,
                                 output real rate);
     logic [KEY_W-1:0] hot_key [$];
     logic [LEN_W-1:0] hot_length [$];
@@ -85,7 +88,11 @@
           send_row(random_row(fresh_key(new_bank, length), length, sent == total));
         end else begin
           int pick;
-          pick = rotating ? next_hot : int'($urandom_range(COMBINE_DEPTH - 1));
+          case (order)
+            0: pick = int'($urandom_range(COMBINE_DEPTH - 1));
+            1: pick = next_hot;
+            default: pick = (sent - 1) % COMBINE_DEPTH;
+          endcase
           next_hot = (next_hot + 1) % COMBINE_DEPTH;
           send_row(random_row(hot_key[pick], hot_length[pick], sent == total));
         end
@@ -189,17 +196,22 @@
 
   // Every row in one bank, new keys included. Each new key's insertion takes
   // one cycle of the bank's single-port level SRAMs from the rows, so one new
-  // key in 65 rows allows at most 65 rows in 66 cycles (98.5%); the interface
-  // states at least ONE_BANK_BAR percent for this load.
+  // key in 65 rows allows at most 65 rows in 66 cycles (98.5%) for the rows
+  // that reach the bank. The final revision's key cache lifts that bound only
+  // for the rows that it serves, and with its eight entries an order of 16
+  // hot keys can keep every row away from it (order 2 comes close). The
+  // interface states at least ONE_BANK_BAR percent for this load in both
+  // revisions.
   localparam real ONE_BANK_BAR = 98.0;
 
   task automatic one_bank_rates();
     real rate;
-    for (int order = 0; order < 2; order++) begin
+    string names [3] = '{"one_bank_random_rate_pct", "one_bank_rotating_rate_pct", "one_bank_period_rate_pct"};
+    for (int order = 0; order < 3; order++) begin
       string name;
-      name = (order == 0) ? "one_bank_random_rate_pct" : "one_bank_rotating_rate_pct";
+      name = names[order];
       $display("Sending 6500 rows of bank 1, hot set of %0d, %s", COMBINE_DEPTH, name);
-      run_bank_query(1, 1, bit'(order), 100, rate);
+      run_bank_query(1, 1, order, 100, rate);
       $display("FIGURE %s %0.2f", name, rate);
       if (rate < ONE_BANK_BAR) begin
         fail($sformatf("%s %0.2f%% is below %0.1f%%", name, rate, ONE_BANK_BAR));
