@@ -204,8 +204,22 @@ bank. A bank that receives every row reads each level's single-port SRAM in
 every cycle, and the write of each new key takes one of those cycles from
 the rows. With every row in one bank and 1 new key in 65 rows the rate is
 therefore at most 65/66 (98.5%), and the base revision gives at least 98%.
-The final revision's key cache serves the hot rows without the bank and
-keeps 99% for that load.
+
+The final revision gives at least 98% for that load too, and more only as
+far as its key cache serves rows. A row that the cache serves does not need
+the bank, so it can pass while the bank writes a new key, and that write
+need not cost the row port a cycle. The cache serves a row only while it
+holds the row's key (section Final revision: key cache), and its eight
+entries can't hold a hot set of more than eight keys. An order of such a hot
+set that comes back to keys that the cache does not hold sends most rows to
+the bank, and nearly every new key then costs a cycle, as in the base
+revision. One such order is 16 hot keys in turn over every row, each key
+recurring every 16 rows: a key's code is written into the cache at the end
+of the 16th cycle after the lookup that missed at the earliest, one cycle
+too late for the key's next row, and before its row after that the fills of
+the other keys have pushed it out. No rule of replacement would hold 99% for
+every order, because with more than eight hot keys some key is always not
+held, and an order that always sends such a key misses on every row.
 
 Register port
 -------------

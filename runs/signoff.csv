@@ -14,6 +14,7 @@ aggregator,synth_cells,18988
 aggregator,timed_endpoints,42348
 aggregator,wire_length_um,370450
 gbe_top,bench_hot_bank_rate_pct,99.36
+gbe_top,bench_one_bank_period_rate_pct,98.31
 gbe_top,bench_one_bank_random_rate_pct,98.32
 gbe_top,bench_one_bank_rotating_rate_pct,98.28
 gbe_top,bench_row_rate_pct,100
@@ -32,6 +33,7 @@ gbe_top,synth_cells,10882
 gbe_top,timed_endpoints,20506
 gbe_top,wire_length_um,476098
 gbe_top_final,bench_hot_bank_rate_pct,99.89
+gbe_top_final,bench_one_bank_period_rate_pct,98.44
 gbe_top_final,bench_one_bank_random_rate_pct,99.85
 gbe_top_final,bench_one_bank_rotating_rate_pct,99.69
 gbe_top_final,bench_row_rate_pct,99.98

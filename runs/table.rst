@@ -342,3 +342,12 @@ this folder.
      - 0
      - 0 on the drawn windows of every level
      - 104,105 cells over all base levels, 110,913 final, spares included
+   * - one-bank-order-1
+     - gbe_top, both revisions
+     - no layout; whole sign-off with --record of both tops on the layouts of ingress-reset-1, after the bench's one-bank load gained the hot keys in turn over every row (final revision 98.44%, listed as a miss)
+     - +168.4, +128.7
+     - 0
+     - +15.4, +15.2
+     - 0
+     - 0 on the drawn windows of both tops
+     - 104,105 cells over all base levels, 110,913 final, spares included
